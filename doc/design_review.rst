@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before design work from the specification and the plan alone, and again later from the same documents.
+Each row gives the failing case that was shown, its severity, the fix now in the specification or the interface description, and the test or run that covers it.
+Test names are the testbench runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Window span
+     - A 16x16 CU with integer-search vector and base 0 both at (8, 0): candidate 17 covers columns -2 to 13 and candidate 61 covers 8 to 23, 26 columns against a window of 24, so no origin makes every candidate costable.
+     - high
+     - A candidate whose block is not wholly inside the window is invalid, costs all ones and never wins. APB counts such candidates.
+     - ``window``
+   * - Decisions of unsearched CUs
+     - A 32x32 inter CU that the engine never searched is coded between two searched CUs. With one decision per result, the next CU's bases miss its vector.
+     - high
+     - One decision per coded CU in coding order. The descriptor carries the decision count, and the bases are read once that many decisions are applied.
+     - ``history``
+   * - Write slots
+     - One write slot between candidates: a 16x16 search takes 324 cycles and only 256 of the 324 rows that arrive are written.
+     - high
+     - Write slots at every candidate boundary where a full group waits, two when two wait, and an eight-row gather buffer.
+     - ``workload`` (FIGURE cu_cycles)
+   * - Rate of every shape
+     - The plane port, not the lanes, sets the CU rate (512 transfers a load), and an 8x8 candidate takes two read cycles on two lanes.
+     - medium
+     - The specification states the rate of every shape, h/4 read cycles a candidate and about 512 cycles a CU sustained.
+     - ``workload``, ``shapes``
+   * - Latency at three lanes
+     - At three lanes a 16x16 candidate issues over eight cycles and the winner register loads at cycle 16, with no margin.
+     - medium
+     - The rate term preloads the accumulator. Latency 11 at four lanes, which are built.
+     - RTL assertion; ``latency``
+   * - Cell count
+     - Physical cells (SRAM input hold buffers, scan hold buffers, repeaters, the clock tree) would put placed cells at 56,000 to 60,000 over a 50,000 synthesized estimate.
+     - medium
+     - About 43,000 synthesized cells plus 7,000 physical cells.
+     - First synthesis and placed counts in ``runs/``
+   * - APB reset and toggles
+     - After an APB command toggle, an APB reset alone returns the toggle to 0 and the core sees a command.
+     - high
+     - No toggles across domains. Events cross as four-phase handshakes, idle at reset on both sides.
+     - ``apb_reset``
+   * - Row-start clear
+     - A history clear written over APB cannot be placed on the edge between decision k and the next CU's bases.
+     - high
+     - Clear flags in the decision and in the descriptor.
+     - ``history``
+   * - Clamping
+     - Base (32760, 0) plus 16, integer-search x = 32764 rounded at r = 3 or 4, and base -32768 minus 16 leave the 16-bit range.
+     - high
+     - Each component is clamped after a step is added and after rounding.
+     - ``clamp``
+   * - Gated registers in reset
+     - History entries and the result queue behind clock gates that open only on their enables keep stale values through a core reset.
+     - medium
+     - Every clock-gate wrapper is enabled while its domain's reset is asserted.
+     - ``core_reset``
+   * - Result before a core reset
+     - A result transfers just before a core reset takes effect, and mode decision then sends a decision that lands on the emptied list.
+     - medium
+     - A core reset is a reset of the pipe, and the streams restart with it. A descriptor whose count has passed sets an error flag.
+     - ``core_reset``, ``errors``
+   * - Decision to history
+     - 1.0 ns less the 0.5 ns input budget, setup, derate and uncertainty leaves about 0.38 ns for the compare and shift.
+     - note
+     - Budget corrected. The list is placed beside the ``dec_`` pins.
+     - Placed timing of that path in ``runs/``
+   * - Trial of a split partition
+     - Mode decision tries a 16x16 area whole and as four 8x8 CUs. The second 8x8 CU either waits for a decision of the first that cannot exist before the split is chosen, or searches from bases that lack the first CU's vector.
+     - high
+     - Decisions carry save and restore flags. Trial decisions update the list, a restore returns it to the snapshot, and the count counts decision transfers.
+     - ``history``
+   * - Misframed plane load
+     - A plane load of 511 rows with its last flag on the final row leaves three rows in the gather buffer, or shifts every later CU by one row.
+     - high
+     - A load ends at its last flag. A partial group is flushed, transfers past the full length are dropped, and that CU returns no valid candidate.
+     - ``errors``

@@ -1,0 +1,209 @@
+Caserta-UMVE specification
+==========================
+
+Caserta-UMVE searches the UMVE and AMVR offsets of one coding unit (CU) at a time for one pipe of an 8K AVS3 broadcast encoder.
+It holds the interpolated reference planes and the source samples of the next CU while it searches the current one, costs 65 candidates by 4x4 Hadamard SATD plus a rate term, and returns the winner to mode decision.
+The encoder has four such engines, one per pipe, and each is one flat instance of the block ``umve``.
+It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros.
+
+The ports, field layouts, register map and reset behaviour are in the interface description (``doc/interface.rst``).
+This document gives the function bit-exactly, then the architecture, the clocks and the floorplan, and derives their sizes.
+
+Candidates and cost
+-------------------
+
+Skip list and bases
+~~~~~~~~~~~~~~~~~~~
+
+The skip list is the descriptor's spatial candidate, if ``spatial_valid`` is set, followed by the valid history entries from entry 0 (the most recent), with any entry equal to an earlier one left out.
+Base 0 and base 1 are the first two entries of the skip list, and a missing entry is the zero vector.
+The bases are read once, when the descriptor's decision count is reached, after the descriptor's own ``clear`` has emptied the list.
+
+Candidate order
+~~~~~~~~~~~~~~~
+
+Every CU has 65 candidates, indexed as follows.
+
+==========  ==============================================================================================
+Index       Candidate
+==========  ==============================================================================================
+0 to 39     UMVE: base ``b``, step ``s``, direction ``d`` at ``20b + 4s + d``
+40 to 64    AMVR: resolution ``r`` at ``40 + 5r + k``
+==========  ==============================================================================================
+
+The UMVE step ``s`` (0 to 4) is ``1 << s`` quarter samples, and the directions ``d`` = 0 to 3 are +x, -x, +y and -y.
+The UMVE candidate is the base plus the step in its direction.
+
+The AMVR resolution ``r`` (0 to 4) is ``1 << r`` quarter samples, from quarter sample to four samples.
+Candidate ``k = 0`` is the integer-search vector rounded to resolution ``r``, and ``k`` = 1 to 4 add ``1 << r`` in +x, -x, +y and -y to it.
+
+Rounding and clamping
+~~~~~~~~~~~~~~~~~~~~~
+
+Rounding to resolution ``r > 0`` is symmetric, with halves away from zero, on each component:
+``round(v) = sign(v) * (((|v| + (1 << (r-1))) >> r) << r)``.
+At ``r = 0`` the vector is taken as it is.
+
+Each component is clamped to -32768 to 32767 after a step is added and after rounding.
+For example, 32764 rounded at ``r = 3`` or ``r = 4`` gives 32768, which is clamped to 32767, and a base of -32768 minus 16 gives -32768.
+The AMVR neighbours add their step to the clamped rounded vector and are clamped again.
+The window check, the phase and the result all use the clamped vector.
+
+Window rule
+~~~~~~~~~~~
+
+A candidate ``(vx, vy)`` lies at integer position ``(vx >>> 2, vy >>> 2)`` (arithmetic shift) and phase plane ``p = 4 * (vy & 3) + (vx & 3)``.
+Its offset in the window is ``ox = (vx >>> 2) - origin_x`` and ``oy = (vy >>> 2) - origin_y``.
+The candidate is valid if ``0 <= ox <= 24 - W`` and ``0 <= oy <= 32 - H`` for a CU of ``W`` by ``H`` samples.
+
+An invalid candidate cannot be costed, because the engine holds no samples for it.
+Its cost is all ones (``0x3FFFFF``), and it never wins over a valid one.
+Every candidate of a CU whose plane or source load was misframed is invalid.
+
+SATD
+~~~~
+
+The predicted block of a valid candidate is columns ``ox`` to ``ox + W - 1`` and rows ``oy`` to ``oy + H - 1`` of plane ``p``.
+For each 4x4 block of the CU, the difference ``D = source - predicted`` is transformed as ``H4 * D * H4``, with the 4-point Hadamard matrix
+
+::
+
+    H4 = [ 1  1  1  1 ]
+         [ 1  1 -1 -1 ]
+         [ 1 -1 -1  1 ]
+         [ 1 -1  1 -1 ]
+
+The sum ``s`` of the 16 absolute coefficients is halved with rounding, ``(s + 1) >> 1``.
+The SATD of the candidate is the sum of the halved block sums over the CU.
+A block sum fits 18 bits, and the SATD of a 16x16 CU fits 21 bits.
+
+Rate and cost
+~~~~~~~~~~~~~
+
+The index code of a candidate has ``bits`` bits:
+
+==========================  ==============================
+Candidate                   ``bits``
+==========================  ==============================
+UMVE, step ``s``            ``1 + tu(s) + 2``
+AMVR, resolution ``r``      ``tu(r) + 1`` for ``k = 0``, ``tu(r) + 3`` otherwise
+==========================  ==============================
+
+where ``tu`` is the truncated unary length 1, 2, 3, 4, 4 for 0 to 4.
+
+The rate term is ``(lambda * bits) >> 4``, with ``lambda`` unsigned 16-bit with four fraction bits, so the product is truncated.
+The cost is the SATD plus the rate term, 22 bits.
+A valid cost never reaches all ones, since the SATD is below ``2**21`` and the rate below ``2**15``.
+
+The winner is the candidate with the lowest cost, and of equal costs the one with the lower index: candidates are compared as the pair (cost, index).
+
+Architecture
+------------
+
+============================  ==========================================================================================
+Unit                          Contents
+============================  ==========================================================================================
+Candidate generator           bases, the 65 candidates in index order, clamping, window check, phase, offsets, rate term
+Plane read and alignment      bank addressing, write slots, gather buffer, column alignment beside each bank pair
+Source registers              source buffer control, the 256-sample register array and its row-group select
+SATD lanes                    ``LANES = 4`` lanes, each one 4x4 block a cycle
+Rate add and winner select    accumulation from the rate term, (cost, index) compare, winner register, result queue
+History list                  eight entries and a snapshot, one-cycle compare and shift, decision count
+APB registers                 control, status, sticky error flags, counters, clock-domain crossings
+Port registers and control    descriptor queue, load framing, CU sequencing
+============================  ==========================================================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper (``umve_plane_bank``, ``umve_source_ram``, ``umve_clock_gate``, ``umve_sync``, ``umve_reset_sync``).
+
+Plane memory
+~~~~~~~~~~~~
+
+A CU's window is 16 phase planes of 24 by 32 samples, 12,288 samples or 122,880 bits, sent as 512 rows of 240 bits.
+Two windows are held, one searched while the next loads, so the plane memory holds 245,760 bits.
+The eight plane banks are ``fakeram_256x128`` macros, and each word holds 12 samples (120 bits, the top 8 unused), so the banks hold exactly two windows.
+
+Bank ``2c + h`` holds row class ``c = r mod 4`` and word half ``h`` (``h = 0`` for columns 0 to 11).
+Its address is ``128 * buffer + 8 * p + (r >> 2)``.
+Four consecutive rows always fall in four different row classes, so one read cycle of all eight banks fetches a row group of four rows at any row offset.
+Each bank pair's alignment picks the candidate's ``W`` columns out of 24, and a rotation by ``oy mod 4`` restores the row order.
+A row group carries four 4x4 blocks of a 16-wide CU or two of an 8-wide one, so every candidate takes ``H / 4`` read cycles and an 8-wide CU uses two lanes.
+
+The banks have one port each and the search reads all eight in every read cycle.
+Plane rows are therefore gathered into groups of four, one per row class, in an eight-row gather buffer, and a group is written to all eight banks in one cycle.
+The issue stage opens a write slot at a candidate boundary whenever a full group waits, and two in a row when two wait.
+A load is 128 group writes.
+
+Source memory
+~~~~~~~~~~~~~
+
+The source buffer is one ``fakeram7_128x64``, two halves of 64 words, each word six samples.
+A 16x16 CU is 43 words.
+Before a CU starts, 43 words are copied from its half into the source register array (256 samples of 10 bits), which feeds the lanes through a row-group select.
+The copy needs no descriptor, so it runs as soon as the source load is complete and the previous CU's last row group has passed the difference stage.
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+Cycle 0 is the issue of a candidate's first row group.
+
+========  ====================================================================================
+Cycle     Stage
+========  ====================================================================================
+0         issue: candidate register (vector, phase, offsets, index, rate term, costed flag), bank addresses
+1         bank read, column alignment beside each bank pair
+2         row rotation, source row-group select, difference
+3, 4      horizontal then vertical butterflies
+5, 6      absolute values, block sum, halving
+7         lane sum
+8 to 10   accumulation over the row groups, starting from the rate term
+11        (cost, index) compare and winner register
+========  ====================================================================================
+
+The rate term is computed by the candidate generator and preloads the accumulator, so no separate rate stage is needed.
+The winner register takes every candidate 11 cycles after its first row group issued, for every shape, which is within the 16 cycles that the encoder's CU schedule allows and leaves five cycles for timing closure.
+A CU starts only when a result-queue slot is reserved for it, so nothing after the issue stage ever stalls.
+Pipeline registers carry their cycle in their names (``s3_``, for example), and the stage-arrival table groups them by it.
+
+Throughput
+~~~~~~~~~~
+
+A 16x16 CU has 65 candidates of four read cycles, 260 read cycles in all.
+With its planes and source resident, the search takes those 260 cycles plus the start and the pipeline, and the bound on the figure ``search_cycles`` is 300.
+A plane load is 512 transfers at one a cycle, so a stream of CUs with full loads is bounded by the plane port at 512 cycles a CU, whatever the shape.
+During a 16x16 search that overlaps a load, about 87 rows arrive for every 260 read cycles, which the write slots absorb, so the search takes about 347 cycles and never limits the stream.
+The bound on the sustained interval ``cu_cycles`` is 560.
+
+History list timing
+~~~~~~~~~~~~~~~~~~~
+
+A decision updates the history list at the edge where it is accepted, so a CU waiting for it can read its bases in the next cycle.
+The decision arrives 500 ps into the cycle.
+After 30 ps of uncertainty, the register's setup time and 5% derate, about 380 ps remain for the compare of the 32-bit vector with eight list and eight snapshot entries and the shift.
+The list therefore sits beside the ``dec_`` pins.
+
+Clocks, resets and crossings
+----------------------------
+
+============  =========  ===========================================================
+Clock         Period     Use
+============  =========  ===========================================================
+``clk``       1.0 ns     the engine, at SS (0.63 V, 100 C)
+``pclk``      10 ns      the APB registers, asynchronous to ``clk``
+============  =========  ===========================================================
+
+Each reset is synchronized by two flops in its own domain and used synchronously, because no ASAP7 scan flop has an asynchronous reset.
+In ``scan_mode`` the synchronizer is bypassed by the reset port.
+Every clock-gate wrapper enables its gate while its domain's reset is asserted, so the reset reaches every register.
+
+Static control and status bits (ENABLE, IDLE, CORE_RESET) cross through two-flop synchronizers.
+Events (the error flags) cross as a four-phase request and acknowledge whose reset value is idle on both sides, so a reset of either domain alone never creates an event.
+A toggle is not used, because a reset of its source alone would look like an event.
+Counters cross as a snapshot under such a handshake.
+
+Test
+----
+
+Every flop is a scan flop, in 16 chains stitched by placement: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
+ASAP7's SDFH flops have only an inverted output, so the chains invert.
+Clock gates are ICG cells with their test enable on ``scan_en``.
+The ``shift`` mode times both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
