@@ -1,0 +1,69 @@
+# Synthesis of umve
+
+source flow/settings.tcl
+set synth_dir [file join $flow_dir synth]
+file mkdir $synth_dir
+set_thread_count $threads
+
+# Read the libraries
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+read_lef -tech $tech_lef
+read_lef -library {*}$cell_lefs
+set_dont_use $dont_use
+set_tie_cells -high $tie_high -low $tie_low
+
+# Keep every register and its polarity, so that copies made for fanout survive and checks can pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Keep the modules for the counts, with logic optimized across their borders
+set_keep_hierarchy -all -across
+
+# Read the design and the functional constraints
+read_rtl -top $top {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Build against a late derate 10% above the layout's, for the scan flops that come later and the wires
+# that the estimate misses. Over three placement draws the worst slack averaged -40 ps at 5% and -35 ps
+# at 10%, for 0.2% more area.
+set_timing_derate -late 1.15 -cell_delay
+
+# Keep the clock gates that the RTL instantiates, also those held open
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "synth: [llength $gates] clock gates kept"
+
+synthesize -effort $synth_effort
+report_results
+report_results > [file join $synth_dir results.txt]
+report_cell_usage > [file join $synth_dir cells_by_module.txt]
+report_estimate > [file join $synth_dir estimate.txt]
+
+# Count cells by threshold voltage flavor
+array set flavor_count {R 0 L 0 SL 0}
+set cell_area 0.0
+set macro_area 0.0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+        incr flavor_count($flavor)
+        set cell_area [expr {$cell_area + [get_property $cell area]}]
+    } else {
+        set macro_area [expr {$macro_area + [get_property $cell area]}]
+    }
+}
+set cell_total [expr {$flavor_count(R) + $flavor_count(L) + $flavor_count(SL)}]
+set summary [format "cells %d area %.1f um2, RVT %d LVT %d SLVT %d (%.1f%%), macro area %.1f um2" \
+    $cell_total $cell_area $flavor_count(R) $flavor_count(L) $flavor_count(SL) \
+    [expr {100.0 * $flavor_count(SL) / max(1, $cell_total)}] $macro_area]
+puts "synth: $summary"
+set out [open [file join $synth_dir summary.txt] w]
+puts $out $summary
+close $out
+
+write_netlist -flat -paths [file join $synth_dir $top.v]
