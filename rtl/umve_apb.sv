@@ -1,0 +1,240 @@
+// APB registers and clock-domain crossings
+
+module umve_apb (
+  input  logic        pclk,
+  input  logic        prst,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]  apb_addr,
+  input  logic [31:0] apb_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+  input  logic        clk,
+  input  logic        rst,
+  output logic        enable,
+  input  logic        idle,
+  input  logic        plane_frame_error,
+  input  logic        source_frame_error,
+  input  logic        count_passed_error,
+  input  logic [31:0] cu_count,
+  input  logic [31:0] invalid_count,
+  input  logic [31:0] dec_count,
+  input  logic        scan_en
+);
+
+  localparam logic [5:0] CTRL = 6'h00;
+  localparam logic [5:0] STATUS = 6'h01;
+  localparam logic [5:0] ERROR = 6'h02;
+  localparam logic [5:0] CU_COUNT = 6'h03;
+  localparam logic [5:0] INVALID_COUNT = 6'h04;
+  localparam logic [5:0] DEC_COUNT = 6'h05;
+
+  // Register the core status levels before they cross
+  logic core_reset_flag;
+  logic idle_held;
+
+  always_ff @(posedge clk) begin
+    core_reset_flag <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_held <= 1'b0;
+    end else begin
+      idle_held <= idle;
+    end
+  end
+
+  // Bring the core reset into the APB domain
+  logic core_reset_seen;
+  logic idle_seen;
+
+  // Keep this synchronizer out of the APB reset. Its output resets the APB side of both handshakes,
+  // which keep running through an APB reset so that a counter read right after it is still fresh.
+  umve_sync u_core_reset_sync (
+    .clk      (pclk),
+    .rst      (1'b0),
+    .async_in (core_reset_flag),
+    .sync_out (core_reset_seen)
+  );
+
+  umve_sync u_idle_sync (
+    .clk      (pclk),
+    .rst      (prst),
+    .async_in (idle_held),
+    .sync_out (idle_seen)
+  );
+
+  // Bring ENABLE into the core domain
+  logic control_enable;
+
+  umve_sync u_enable_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (control_enable),
+    .sync_out (enable)
+  );
+
+  // Collect error events between handshakes
+  logic [2:0] error_events;
+  logic [2:0] error_pending;
+  logic [2:0] error_word;
+  logic       error_source_idle;
+  logic       error_take;
+  logic       error_load;
+
+  assign error_events = {count_passed_error, source_frame_error, plane_frame_error};
+  assign error_load = error_source_idle && error_pending != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_pending <= '0;
+    end else if (error_load) begin
+      error_pending <= error_events;
+    end else begin
+      error_pending <= error_pending | error_events;
+    end
+  end
+
+  // Keep the word out of the core reset, so that it holds while the APB side may take it
+  always_ff @(posedge clk) begin
+    if (error_load) begin
+      error_word <= error_pending;
+    end
+  end
+
+  // Events that arrive while the APB side is in reset are taken and then lost to the held flags
+  // verilator lint_off PINCONNECTEMPTY
+  umve_handshake u_error_handshake (
+    .source_clk  (clk),
+    .source_rst  (rst),
+    .send        (error_pending != '0),
+    .source_idle (error_source_idle),
+    .source_done (),
+    .target_clk  (pclk),
+    .target_rst  (core_reset_seen),
+    .target_take (error_take)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // Copy the counters under a free-running handshake
+  logic        counter_done;
+  logic        counter_take;
+  logic        snapshot_clk;
+  logic        copy_clk;
+  logic [95:0] counter_snapshot;
+  logic [95:0] counter_copy;
+
+  // verilator lint_off PINCONNECTEMPTY
+  umve_handshake #(
+    .DROP_STALE_REQUEST (1'b1)
+  ) u_counter_handshake (
+    .source_clk  (pclk),
+    .source_rst  (core_reset_seen),
+    .send        (1'b1),
+    .source_idle (),
+    .source_done (counter_done),
+    .target_clk  (clk),
+    .target_rst  (rst),
+    .target_take (counter_take)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // Keep the snapshot gate closed in reset, because the APB side may still be copying it
+  umve_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (counter_take),
+    .test_enable (scan_en),
+    .clk_gated   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    counter_snapshot <= {dec_count, invalid_count, cu_count};
+  end
+
+  umve_clock_gate u_copy_gate (
+    .clk         (pclk),
+    .enable      (counter_done | core_reset_seen),
+    .test_enable (scan_en),
+    .clk_gated   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (core_reset_seen) begin
+      counter_copy <= '0;
+    end else begin
+      counter_copy <= counter_snapshot;
+    end
+  end
+
+  // Decode the access
+  logic [5:0]  word;
+  logic        setup_end;
+  logic        write_end;
+  logic        core_register;
+  logic [31:0] read_value;
+  logic [2:0]  error_flags;
+
+  assign word = apb_addr[7:2];
+  assign setup_end = apb_sel && !apb_enable;
+  assign write_end = apb_sel && apb_enable && apb_write;
+  assign core_register = word == CU_COUNT || word == INVALID_COUNT || word == DEC_COUNT;
+
+  always_comb begin
+    case (word)
+      CTRL: read_value = {31'd0, control_enable};
+      STATUS: read_value = {30'd0, idle_seen, core_reset_seen};
+      ERROR: read_value = {29'd0, error_flags};
+      CU_COUNT: read_value = counter_copy[31:0];
+      INVALID_COUNT: read_value = counter_copy[63:32];
+      DEC_COUNT: read_value = counter_copy[95:64];
+      default: read_value = '0;
+    endcase
+  end
+
+  // Answer in the access phase
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      apb_ready <= 1'b0;
+      apb_rdata <= '0;
+      apb_slverr <= 1'b0;
+    end else begin
+      apb_ready <= setup_end;
+      apb_rdata <= '0;
+      apb_slverr <= 1'b0;
+      if (setup_end) begin
+        if (core_register && core_reset_seen) begin
+          apb_slverr <= 1'b1;
+        end else if (!apb_write) begin
+          apb_rdata <= read_value;
+        end
+      end
+    end
+  end
+
+  // Write CTRL and clear ERROR flags, keeping any flag raised on the same edge
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      control_enable <= 1'b1;
+    end else if (write_end && word == CTRL) begin
+      control_enable <= apb_wdata[0];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      error_flags <= '0;
+    end else begin
+      if (write_end && word == ERROR) begin
+        error_flags <= (error_flags & ~apb_wdata[2:0]) | (error_take ? error_word : 3'd0);
+      end else if (error_take) begin
+        error_flags <= error_flags | error_word;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Plane bank
+
+module umve_plane_bank (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [119:0] wdata,
+  output logic [119:0] rdata
+);
+
+  // The spare bits of the macro word are written as zero and never read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [127:0] read_word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   ({8'd0, wdata}),
+    .rd_out  (read_word)
+  );
+
+  assign rdata = read_word[119:0];
+
+endmodule
