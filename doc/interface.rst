@@ -60,6 +60,7 @@ The engine holds two plane loads and two source loads, so the plane load of CU k
 Decisions are a separate stream, one decision transfer for every coded CU in coding order (whether the engine searched it or not), plus the trial decisions described under `History list`_.
 A descriptor carries the number of decision transfers, modulo 256, that precede it, and the engine reads the CU's bases once exactly that many decisions have been applied.
 You must therefore send each descriptor before any decision that follows it.
+The engine holds two descriptors besides the CU being searched, and ``cu_ready`` is low while both places are taken.
 
 Plane write
 -----------
@@ -208,8 +209,9 @@ The error flags are sticky; an event on the same edge as a write that clears its
 The counters are 32 bits and wrap.
 They are copied from the core domain under a handshake, and a read returns a value that is no older than 20 ``pclk`` cycles.
 IDLE and CORE_RESET pass through two-flop synchronizers and lag the core by up to three ``pclk`` cycles.
-A read of a core-domain register while CORE_RESET is set completes with ``apb_slverr`` high and ``apb_rdata`` zero, and a write to one has no effect.
+An access to a core-domain register while CORE_RESET is set completes with ``apb_slverr`` high, reads zero and has no effect.
 
+IDLE is set while the engine holds no descriptor, no CU in flight, no result and no plane or source load.
 Clearing ENABLE stops the engine at the next CU boundary: the CU being searched finishes, and loads, descriptors and decisions are still accepted while there is room.
 
 Resets
@@ -227,6 +229,10 @@ An APB reset alone (``preset_n``) restores the APB registers (ENABLE set, error 
 The core keeps running through it, and the counters keep their values, since they live in the core domain.
 
 In ``scan_mode`` the reset synchronizers are bypassed, and ``rst_n`` and ``preset_n`` act directly.
+
+A reset empties the crossings as well.
+An error event in the last few cycles before a core reset, or while the APB domain is in reset, can therefore be lost.
+Hold ``rst_n`` for at least five ``pclk`` cycles at power-up, so that the crossings into the APB domain settle.
 
 Scan
 ----

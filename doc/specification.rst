@@ -19,6 +19,11 @@ The skip list is the descriptor's spatial candidate, if ``spatial_valid`` is set
 Base 0 and base 1 are the first two entries of the skip list, and a missing entry is the zero vector.
 The bases are read once, when the descriptor's decision count is reached, after the descriptor's own ``clear`` has emptied the list.
 
+The list is specified with eight entries, and the reference model keeps eight.
+An entry never moves towards entry 0: an insert puts the new vector at entry 0 and moves only the entries before the removed one back by one place, a clear empties the list, and a restore copies the snapshot, whose entries obey the same rule.
+Since the bases read only entries 0 and 1, entries 2 to 7 never reach an output, and the engine stores entries 0 and 1 of the list and of the snapshot alone.
+The testbench checks the ports against the eight-entry model.
+
 Candidate order
 ~~~~~~~~~~~~~~~
 
@@ -178,7 +183,7 @@ History list timing
 
 A decision updates the history list at the edge where it is accepted, so a CU waiting for it can read its bases in the next cycle.
 The decision arrives 500 ps into the cycle.
-After 30 ps of uncertainty, the register's setup time and 5% derate, about 380 ps remain for the compare of the 32-bit vector with eight list and eight snapshot entries and the shift.
+After 30 ps of uncertainty, the register's setup time and 5% derate, about 380 ps remain for the compare of the 32-bit vector with the stored list and snapshot entries and the shift.
 The list therefore sits beside the ``dec_`` pins.
 
 Clocks, resets and crossings
@@ -207,3 +212,53 @@ Every flop is a scan flop, in 16 chains stitched by placement: chains 0 to 14 on
 ASAP7's SDFH flops have only an inverted output, so the chains invert.
 Clock gates are ICG cells with their test enable on ``scan_en``.
 The ``shift`` mode times both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+
+Floorplan
+---------
+
+The die is a square of side ``S`` with its north-east quadrant cut out for the interpolation engine, so the core is an L of three quadrants.
+The die and the core are real rectilinear outlines, and rows exist only inside the L.
+``S`` follows from the synthesized cell area ``A_c`` and the macro area ``A_m`` at 54% utilization measured over the L:
+
+::
+
+    S = sqrt((A_c + A_m) / (0.75 * 0.54))
+
+The eight banks take 8 x 16.72 x 84 = 11,236 um2 and the source buffer 361 um2, so ``A_m`` is 11,597 um2.
+The first full synthesis gave ``A_c`` = 6,082 um2, hence ``S`` = 208.9 um, which is rounded up so that half of it is a whole number of 2.16 um steps (rows and M4 tracks), to 211.68 um.
+The L then has 33,606 um2 of core.
+
+================================  ============================================================================
+Region                            Contents
+================================  ============================================================================
+North-west quadrant               banks 0 to 3 (row classes 0 and 1), two facing pairs around their channels
+South-east quadrant               banks 4 to 7 (row classes 2 and 3), arranged the same way
+Inner corner of the L             source buffer, gather buffer, plane and source write pins
+South-west quadrant               lanes, row rotation, source registers, accumulation
+West edge                         candidate generator, history list, rate and winner, ``cu_``, ``res_`` and ``dec_`` pins
+South edge                        APB registers and crossings, ``pclk``, scan pins
+================================  ============================================================================
+
+Each quadrant holds two bank pairs.
+In a pair the left bank is mirrored (MY) and the right one upright (R0), so that both pin edges face the pair's channel, where its alignment logic is placed.
+Banks are never rotated, because their supply stripes run horizontally on M4 and the M5 straps must cross them.
+Every macro keeps a 2 um halo free of rows, and a row shorter than 14 um beside a macro is removed, since it would get no tap.
+
+The plane write pins lie on the notch edge above the south-east quadrant near the inner corner, where the gather buffer sits, and the source write pins on the notch edge beside the north-west quadrant.
+Signals route on M1 to M7.
+
+Power grid
+----------
+
+=========  ===========================================================================
+Layer      Use
+=========  ===========================================================================
+M1, M2     followpin rails along the rows
+M5         straps, 0.12 um at 5.4 um, and straps at 2.7 um over each bank's M4 stripes
+M6         straps, 0.288 um at 5.4 um
+M7         via stacks only, from M6 to M8
+M8, M9     mesh of 1.6 um straps at 16.2 um over the whole L, block supply pins on M9
+=========  ===========================================================================
+
+M8 runs parallel to M6, and its pitch is three M6 pitches, so every M8 strap lies over an M6 strap of its own net and joins it by a via stack.
+For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW, and the limit is 3% of the supply per rail.
