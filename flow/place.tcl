@@ -1,0 +1,324 @@
+# Placement of umve
+
+source flow/settings.tcl
+set stage_dir [file join $flow_dir place]
+file mkdir $stage_dir
+set_thread_count $threads
+
+# Read the scan netlist in its floorplan
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+read_db [file join $flow_dir floorplan ${top}_scan.odb]
+read_sdc $::env(SDC_FILE)
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Place globally
+# The test controls keep their loads through placement, so that their own trees are built afterwards.
+set test_nets [list [[$block findBTerm scan_en] getNet] [[$block findBTerm scan_mode] getNet]]
+set_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+unset_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
+
+# Sort the scan flops by clock
+# The clock pin is traced back through clock gates and buffers to its port.
+proc clock_port {net} {
+    global clock_of_net
+    if {[info exists clock_of_net($net)]} {
+        return $clock_of_net($net)
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+    }
+    if {$port eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            foreach pin {CLK A} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    set port [clock_port [$input getNet]]
+                    break
+                }
+            }
+        }
+    }
+    set clock_of_net($net) $port
+    return $port
+}
+
+# A chain must not end on a register that takes data from the other clock, as a synchronizer's first stage
+# does, nor on one loaded from a reset port through buffers and inverters alone. The data cone is searched
+# back through a few levels of logic, up to registers, ports and macros.
+proc reset_port_behind {net} {
+    foreach bterm [$net getBTerms] {
+        return [expr {[$bterm getName] in {rst_n preset_n}}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return [reset_port_behind [[[$iterm getInst] findITerm A] getNet]]
+        }
+    }
+    return 0
+}
+proc crossing_behind {net clock depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[regexp {^SDF} [$master getName]]} {
+            return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne $clock}]
+        }
+        if {[$master isBlock] || $depth == 0} {
+            return 0
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [crossing_behind [$input getNet] $clock [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc first_stage {flop clock} {
+    set net [[$flop findITerm D] getNet]
+    expr {$net ne "NULL" && ([reset_port_behind $net] || [crossing_behind $net $clock 6])}
+}
+
+set flops(clk) {}
+set flops(pclk) {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {![info exists flops($clock)]} {
+        error "scan: [$inst getName] is clocked from '$clock'"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops($clock) [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "scan: [llength $flops(clk)] flops on clk, [llength $flops(pclk)] on pclk"
+
+# Order each clock's flops along a serpentine of 5 um strips, then cut the walk into chains
+proc serpentine {items} {
+    set strips {}
+    foreach item $items {
+        dict lappend strips [expr {int([lindex $item 2] / 5.0)}] $item
+    }
+    set walk {}
+    set forward 1
+    foreach strip [lsort -integer [dict keys $strips]] {
+        set row [lsort -real -index 1 [dict get $strips $strip]]
+        if {!$forward} {
+            set row [lreverse $row]
+        }
+        lappend walk {*}$row
+        set forward [expr {!$forward}]
+    }
+    return $walk
+}
+proc output_net {flop} {
+    set iterm [$flop findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Remove the cells that drove a net which nothing reads any more, back through their inputs
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unread $input
+    }
+}
+
+# Stitch a chain from scan_in through each flop's SI and QN to scan_out
+# The RTL ties scan_out low. The port moves onto the chain, and the tie is removed.
+proc stitch {chain members clock} {
+    set count [llength $members]
+    for {set last [expr {$count - 1}]} {$last > 0 && [first_stage [lindex $members $last 0] $clock]} {incr last -1} {}
+    if {$last != $count - 1} {
+        puts "scan: chain $chain ends on [[lindex $members $last 0] getName], as the flops after it are first stages"
+        set members [concat [lrange $members 0 $last-1] [lrange $members $last+1 end] [list [lindex $members $last]]]
+    }
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach member $members {
+        set flop [lindex $member 0]
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $flop]
+    }
+    set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tie_net ne "NULL"} {
+        remove_unread $tie_net
+    }
+    puts "scan: chain $chain on $clock, [llength $members] flops"
+}
+
+set walk [serpentine $flops(clk)]
+set length [expr {int(ceil(double([llength $walk]) / $chains_core))}]
+for {set chain 0} {$chain < $chains_core} {incr chain} {
+    stitch $chain [lrange $walk [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] clk
+}
+stitch $chains_core [serpentine $flops(pclk)] pclk
+
+# Build the buffer trees of scan_en and scan_mode
+# Loads are split in halves across their longer side until a group fits one buffer, level by level, and a
+# root buffer sits at the port. Case analysis holds both ports, so the resizer would leave these nets alone.
+proc split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]
+}
+proc place_buffer {name x y} {
+    global db block dbu scan_buffer
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+proc build_tree {port limit} {
+    global block dbu
+    set port_net [port_net $port]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set level 0
+    while {1} {
+        set groups [split_groups $loads $limit]
+        set next {}
+        set index 0
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            if {[llength $groups] == 1} {
+                lassign [[[$block findBTerm $port] getBBox] ll] px py
+                set x [expr {double($px) / $dbu}]
+                set y [expr {double($py) / $dbu}]
+            }
+            set buffer [place_buffer "${port}_tree_${level}_$index" $x $y]
+            set net [odb::dbNet_create $block "${port}_tree_${level}_$index"]
+            [$buffer findITerm Y] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+            [$buffer findITerm A] connect $port_net
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        puts "scan: $port tree level $level, [llength $groups] buffers"
+        if {[llength $groups] == 1} {
+            break
+        }
+        set loads $next
+        incr level
+    }
+}
+build_tree scan_en $scan_tree_fanout
+build_tree scan_mode $scan_tree_fanout
+global_connect
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > [file join $stage_dir timing.txt]
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> [file join $stage_dir timing.txt]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Count the placed cells by threshold voltage flavor, and the utilization over the L
+array set flavor_count {R 0 L 0 SL 0}
+set taps 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+        incr flavor_count($flavor)
+    }
+}
+set placed [expr {$flavor_count(R) + $flavor_count(L) + $flavor_count(SL)}]
+set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
+puts [format "place: %d cells and %d taps, RVT %d LVT %d SLVT %d (%.1f%%), %.1f%% of the L used" $placed $taps \
+    $flavor_count(R) $flavor_count(L) $flavor_count(SL) [expr {100.0 * $flavor_count(SL) / $placed}] \
+    [expr {100.0 * $used_area / (0.75 * $side * $side)}]]
+
+# Route globally to judge congestion
+global_route -verbose -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt]
+
+# Save
+write_db [file join $stage_dir $top.odb]
+write_def [file join $stage_dir $top.def]

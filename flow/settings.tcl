@@ -1,0 +1,119 @@
+# Flow settings
+
+# Platform
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set top umve
+
+# Libraries at the slow corner, RVT first. The macros' views come last, because the first file sets the units.
+set vt_flavors {RVT LVT SLVT}
+set liberty_files {}
+foreach vt $vt_flavors {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend liberty_files [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt]]
+    }
+}
+set macro_masters {fakeram_256x128 fakeram7_128x64}
+foreach master $macro_masters {
+    lappend liberty_files [file join $platform_dir lib NLDM $master.lib]
+}
+
+# Libraries at the fast corner, for hold after the clock tree. The macros have a typical view alone, which
+# both corners take.
+set fast_liberty_files [lmap lib $liberty_files {string map {_SS_ _FF_} $lib}]
+
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs {}
+foreach tag {R L SL} {
+    lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach master $macro_masters {
+    lappend cell_lefs [file join $platform_dir lef $master.lef]
+}
+
+# Synthesis
+# DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset, so both kinds stay out.
+# The 332 and 333 and-or cells stay out too: the mapper built two-input terms from them with two pins
+# tied to one select, which put up to 54 loads on a copied alignment select register.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *332x*_ASAP7* *333x*_ASAP7*}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set synth_effort medium
+
+# Floorplan
+# The core is an L, a square of side S less its north-east quadrant, filled to 54% by cells and macros.
+# S follows the netlist until the outline is frozen, and frozen_side then holds it in um.
+set core_utilization 0.54
+set frozen_side ""
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set placement_grid 0.108
+set bank_master fakeram_256x128
+set source_master fakeram7_128x64
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Macros keep 2 um free of rows all round, and rows shorter than 14 um beside them get no tap, so they are
+# cut. A bank pair's channel grows to 24 um at most, and any spare room goes to the L's centre.
+set macro_halo 2.0
+set min_row_width 14.0
+set channel_max 24.0
+
+# Taps at 25 um steps keep every cell within the kit's 30 um of one.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M8 runs parallel to M6, so each M8 strap lies over an M6 strap of its net and joins it by a via stack.
+# With M6 pairs at 5.4 um, an M8 pitch of 16.2 puts VSS half a pitch (8.1 um) after VDD, on M6's VSS strap.
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 1.0
+set mesh_width 1.6
+set mesh_pitch 16.2
+set mesh_offset [expr {$m6_offset + $m6_width / 2 - $mesh_width / 2}]
+set bank_strap_width 0.12
+set bank_strap_pitch 2.7
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set chains_core 15
+set scan_tree_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+# Of densities 0.55, 0.62 and 0.70 over three seeds each, 0.55 gave the best worst slack (mean -19 ps,
+# against -33 and -36).
+set place_density 0.55
+set place_seed 1
+
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 and M6 at 12 to 19.
+# Skew is bounded, or the tree builder spends it on setup and the port budgets drift from the mean.
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set sram_clock_lead 60
+
+# Timing repair
+# The SRAMs' inputs need 50 ps of hold at every corner. The margin covers the gap between estimated
+# and extracted wires.
+set setup_margin 0
+set hold_margin 5
+
+# The delay cells, which the platform's *xp* pattern bars, are freed for hold repair alone. Each gives
+# the delay of several buffers, so far fewer cells crowd the SRAMs' pin edges and the input ports.
+set hold_delay_cells {HB*_ASAP7_75t_*}
+
+# Routing
+# Filler cells alone fill the rows after routing, since decap cells can break spacing to its wires.
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
