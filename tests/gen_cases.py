@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -572,11 +573,16 @@ def case_workload():
 
 
 def main():
-    CASES.mkdir(exist_ok=True)
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the case files")
+    CASES = parser.parse_args().out
+    CASES.mkdir(parents=True, exist_ok=True)
     for build in (case_shapes, case_window, case_history, case_clamp, case_reset_core,
                   case_reset_apb, case_frames, case_passed, case_apb, case_backpressure,
                   case_latency, case_workload):
         build()
+        print(f"gen_cases: {build.__name__.removeprefix('case_')} written")
 
 
 if __name__ == "__main__":
