@@ -1,0 +1,33 @@
+# Equivalence of the placed netlist with the RTL
+
+EQUIV_DIR = $(CHECK_DIR)/equiv
+EQUIV_JOB = tools/equiv.yaml
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LIBERTY_FILES)))
+
+.PHONY: equiv
+
+# The checker refuses inputs in its working folder and paths through a link, so it runs in the real
+# folder with its inputs one level down. The scan outputs leave both designs, as the RTL ties them low.
+equiv: $(CHECK_NETLIST)
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files"
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -5 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
+	@python3 scripts/netlist_copy.py $(CHECK_NETLIST) $(EQUIV_DIR)/in/$(TOP).v --drop-port scan_out
+	@sed -e "s|@LIBERTY_FILES@|$(EQUIV_LIBERTY)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: proving $(CHECK_NETLIST) against the RTL in $(EQUIV_DIR)"
+	@cd "$$(realpath $(EQUIV_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out | sed 's/^.*\] //' || true
+	@status=$$(cat $(EQUIV_DIR)/status); \
+	if [ "$$status" = 0 ]; then \
+	    echo "equiv: PASS, the placed netlist equals the RTL with scan_en and scan_mode low"; \
+	else \
+	    tail -5 $(EQUIV_DIR)/eqcheck.out; \
+	    echo "equiv: FAIL, the checker ended with exit $$status (1 unequal, 2 no answer, 3 to 5 refused or not run)"; \
+	    exit 1; \
+	fi
