@@ -145,6 +145,6 @@ module umve_accumulate #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) update == started[LATENCY-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) update == started[LATENCY-1]);
 
 endmodule

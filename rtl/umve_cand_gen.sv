@@ -301,12 +301,12 @@ module umve_cand_gen (
   end
 
   advance_only_while_valid: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     advance |-> cand_valid
   );
 
   first_candidate_after_three_cycles: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     $past(start, 3) && !$past(start, 2) && !$past(start) |-> cand_valid && cand_index == 7'd0
   );
 

@@ -232,17 +232,17 @@ module umve_history (
 
   // Check that one accepted decision updates the list in exactly one cycle
   list_update_in_one_cycle: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     dec_accept |=> visible(list, list_valid) == $past(reference_update(list, list_valid, snapshot, snapshot_valid, vector, inter, clear, restore))
   );
 
   snapshot_update_in_one_cycle: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     dec_accept && save |=> visible(snapshot, snapshot_valid) == $past(visible(list, list_valid))
   );
 
   base_read_apart_from_decision: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(base_read && dec_accept)
   );
 
@@ -264,12 +264,12 @@ module umve_history (
 
   // Check the two list properties that the base read relies on
   list_valid_from_entry_zero: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (list_valid & (list_valid + 1'b1)) == '0
   );
 
   list_entries_unique: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     unique_entries(list, list_valid)
   );
 

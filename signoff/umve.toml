@@ -36,3 +36,54 @@ reason = "the scan chains are stitched after placement; the RTL ties scan_out lo
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+
+# Faults for the project's own checks, each planted in the placed design
+
+[[fault]]
+name = "bank_mirrored_in_x"
+build = '''sed -i 's/^\(    - u_bank3\.u_ram fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FS ;/' build/flow/place/umve.def'''
+command = "make -f Makefile.checks check-floorplan"
+says = "u_bank3.u_ram fakeram_256x128 at MX"
+needs = ["build/flow/place/umve.def", "build/flow/floorplan/umve.def"]
+
+[[fault]]
+name = "rvt_swapped_for_slvt"
+build = "sed -i 's/_ASAP7_75t_R + PLACED/_ASAP7_75t_SL + PLACED/' build/flow/place/umve.def"
+command = "make -f Makefile.checks check-slvt"
+says = "slvt_share: FAIL, SLVT"
+needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "issue_offset_overloaded"
+build = '''perl -0777 -pi -e 'my @pins = (/\( (_\d+_) A \)/g)[0 .. 39]; s/(\( u_issue\.issue_ox\\\[4\\\]\$_DFF_P_ QN \))/join(" ", $1, map { "( $_ A )" } @pins)/e' build/flow/place/umve.def'''
+command = "make -f Makefile.checks check-fanout"
+says = "cells on u_issue.issue_ox[4]"
+needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "low_vt_cells_to_rvt"
+build = "sed -i 's/_ASAP7_75t_\\(L\\|SL\\) + PLACED/_ASAP7_75t_R + PLACED/' build/flow/place/umve.def"
+command = "make -f Makefile.checks check-stages"
+says = "stage_arrival: FAIL, spread"
+needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "scan_input_cut"
+build = "sed -i '0,/ ( [^ ]* SI )/s/ ( [^ ]* SI )//' build/flow/place/umve.def"
+command = "make -f Makefile.checks check-scan"
+says = "scan_shift: FAIL, 1 of 16 chains do not shift"
+needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "apb_ready_input_cut"
+build = "sed -i 's/ ( u_apb\\.apb_ready\\$_SDFF_PP0_ D )//' build/flow/place/umve.def"
+command = "make -f Makefile.checks check-xprop"
+says = "xprop: FAIL on the netlist"
+needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "res_valid_inverted"
+build = '''perl -0777 -pi -e 'my ($cell) = /^    - res_valid \(.*?\( (\S+) Y \)/m; s/^(    - \Q$cell\E) BUF\S+ /$1 INVx2_ASAP7_75t_R /m' build/flow/place/umve.def'''
+command = "make -f Makefile.checks equiv"
+says = "equiv: FAIL, the checker ended with exit 1"
+needs = ["build/flow/place/umve.def"]
