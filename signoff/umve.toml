@@ -87,3 +87,17 @@ build = '''perl -0777 -pi -e 'my ($cell) = /^    - res_valid \(.*?\( (\S+) Y \)/
 command = "make -f Makefile.checks equiv"
 says = "equiv: FAIL, the checker ended with exit 1"
 needs = ["build/flow/place/umve.def"]
+
+[[fault]]
+name = "constraint_on_a_missing_port"
+build = "sed -i 's/get_ports res_ready\\]/get_ports res_redy]/' constraints/umve_func.sdc"
+command = "make gate"
+says = "get_ports res_redy matches nothing"
+needs = ["build/flow/place/umve.odb"]
+
+[[fault]]
+name = "descriptor_input_delay_dropped"
+build = "sed -i '/set_input_delay.*cu_valid cu_data/d' constraints/umve_func.sdc"
+command = "make gate"
+says = "is not timed"
+needs = ["build/flow/place/umve.odb"]

@@ -1,0 +1,54 @@
+# Caserta-UMVE build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG = signoff/umve.toml
+
+include Makefile.flow
+-include Makefile.checks
+
+.PHONY: all model-test cases-check bench early gate ci signoff
+
+all: place
+
+# Model and test inputs
+model-test:
+	python3 -m pytest -q tests
+
+cases-check:
+	@echo "cases: regenerating tests/cases into build/cases"
+	@rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+	@echo "cases: tests/cases matches its generator"
+
+# RTL testbench, coverage and mutants, as the sign-off runs them
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Constraints and taps on the placed design
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+
+# Gate of the placed design: constraints that match nothing, unconstrained endpoints, macros, supplies
+gate:
+	@test -f $(FLOW_DIR)/place/umve.odb || { echo "gate: FAIL, no placed design in $(FLOW_DIR)/place"; exit 1; }
+	$(PNR_CMD) flow/gate.tcl > $(FLOW_DIR)/place/gate.log 2>&1 || { grep "^gate" $(FLOW_DIR)/place/gate.log; exit 1; }
+	@grep "^gate" $(FLOW_DIR)/place/gate.log
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS = model-test cases-check bench place gate equiv early check-floorplan check-slvt check-xprop
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: step $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
