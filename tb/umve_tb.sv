@@ -290,9 +290,6 @@ module umve_tb;
 
   real descriptor_time [MAX_CU];
   int descriptor_cycle [MAX_CU];
-  real plane_done_time [MAX_CU];
-  real source_done_time [MAX_CU];
-  real base_time [MAX_CU];
   real result_seen_time [MAX_CU];
   real result_time [MAX_CU];
   int result_cycle [MAX_CU];
@@ -302,6 +299,13 @@ module umve_tb;
 
   // Result port behaviour: 0 random, 1 held low, 2 always ready
   int result_mode = 0;
+
+  // Stream holds for directed scenarios. Plane loads and descriptors from these CUs on wait,
+  // and the source stream stops before word source_hold_word of load source_hold.
+  int plane_hold = MAX_CU;
+  int descriptor_hold = MAX_CU;
+  int source_hold = MAX_CU;
+  int source_hold_word = 0;
 
   // Error flag events
   int event_count = 0;
@@ -404,9 +408,6 @@ module umve_tb;
     result_seen = 1'b0;
     for (int unit = 0; unit < MAX_CU; unit++) begin
       descriptor_time[unit] = 1.0e30;
-      plane_done_time[unit] = 1.0e30;
-      source_done_time[unit] = 1.0e30;
-      base_time[unit] = 1.0e30;
       result_seen_time[unit] = 1.0e30;
       result_time[unit] = 1.0e30;
       latency[unit] = -1;
@@ -526,7 +527,6 @@ module umve_tb;
         plane_transfer++;
         if (plane_last) begin
           if (cu_plane_transfers[cu_base + plane_loads] < 512) open_event(plane_loads, 0);
-          plane_done_time[plane_loads] = $realtime;
           plane_loads++;
           plane_transfer = 0;
         end
@@ -537,7 +537,6 @@ module umve_tb;
         if (source_word == 0 && cu_errors[cu_base + source_loads][1]) open_event(source_loads, 1);
         source_word++;
         if (src_last) begin
-          source_done_time[source_loads] = $realtime;
           source_loads++;
           source_word = 0;
         end
@@ -598,7 +597,6 @@ module umve_tb;
       while (bases_read < descriptors_accepted) begin
         distance = (applied - descriptor_count(bases_read)) & 255;
         if (distance >= 128) break;
-        base_time[bases_read] = $realtime;
         if (distance == 0 && (decision_fire || descriptor_fire)) block_next = 1'b1;
         bases_read++;
         reads_now++;
@@ -656,7 +654,7 @@ module umve_tb;
     if (plane_valid && !plane_fire && stream_on && !switching) begin
       // hold the offer until it is taken
     end else if (stream_on && plane_loads < cu_total && results_received >= cu_load_gate[cu_base + plane_loads]
-                 && chance(percent_plane)) begin
+                 && plane_loads < plane_hold && chance(percent_plane)) begin
       transfers = cu_plane_transfers[cu_base + plane_loads];
       plane_valid <= 1'b1;
       plane_data <= plane_row(plane_loads, plane_transfer);
@@ -671,6 +669,7 @@ module umve_tb;
     if (src_valid && !source_fire && stream_on && !switching) begin
       // hold the offer until it is taken
     end else if (stream_on && source_loads < cu_total && results_received >= cu_load_gate[cu_base + source_loads]
+                 && (source_loads < source_hold || source_loads == source_hold && source_word < source_hold_word)
                  && chance(percent_source)) begin
       words = cu_source_words[cu_base + source_loads];
       src_valid <= 1'b1;
@@ -684,7 +683,7 @@ module umve_tb;
 
     // descriptor
     unit = descriptors_accepted;
-    ready_to_send = stream_on && unit < cu_total
+    ready_to_send = stream_on && unit < cu_total && unit < descriptor_hold
                     && decisions_accepted >= cu_gate_decisions[cu_base + unit]
                     && results_received >= cu_gate_results[cu_base + unit];
     if (ready_to_send && cu_isolate[cu_base + unit]) begin
@@ -735,7 +734,6 @@ module umve_tb;
   int apb_high_edges = 100;
   bit apb_down = 1'b1;
   bit apb_checking = 1'b0;
-  real enable_set_time = 0.0;
 
   // APB outputs in every pclk cycle
   always @(posedge pclk) begin
@@ -776,21 +774,6 @@ module umve_tb;
     return at < core_fall_time && at >= core_previous_rise + settle;
   endfunction
 
-  // A CU that is being searched for sure at a time
-  function automatic bit engine_surely_busy(real at);
-    int unit;
-    real start;
-    unit = results_received;
-    if (unit >= descriptors_accepted || !core_surely_live(at - SYNC_LAG)) return 1'b0;
-    if (!enable_value || enable_set_time > at - SYNC_LAG - 2.0 * PCLK_PERIOD) return 1'b0;
-    start = descriptor_time[unit];
-    if (plane_done_time[unit] > start) start = plane_done_time[unit];
-    if (source_done_time[unit] > start) start = source_done_time[unit];
-    if (base_time[unit] > start) start = base_time[unit];
-    if (unit > 0 && result_time[unit - 1] > start) start = result_time[unit - 1];
-    return start + 20.0 * period_ns < at - SYNC_LAG && result_seen_time[unit] > at;
-  endfunction
-
   bit idle_watch = 1'b0;
   real idle_since = 0.0;
 
@@ -802,8 +785,30 @@ module umve_tb;
     end else idle_watch = 1'b0;
   end
 
+  // Anything in the engine counts: a descriptor, a load or part of one, a CU or its result
+  bit hold_watch = 1'b0;
+  real hold_since = 0.0;
+
+  always @(negedge clk) begin
+    if ((descriptors_accepted > results_received || plane_loads > results_received
+         || source_loads > results_received || plane_transfer != 0 || source_word != 0 || res_valid)
+        && core_live && stream_on) begin
+      if (!hold_watch) hold_since = $realtime;
+      hold_watch = 1'b1;
+    end else hold_watch = 1'b0;
+  end
+
+  // IDLE follows a state that has lasted through the synchronizer lag of both domains
+  function automatic bit status_settled(real since, real at);
+    return since < at - SYNC_LAG - 2.0 * PCLK_PERIOD && apb_rise_time < at - SYNC_LAG - 2.0 * PCLK_PERIOD;
+  endfunction
+
   function automatic bit engine_surely_idle(real at);
-    return idle_watch && idle_since < at - SYNC_LAG - 2.0 * PCLK_PERIOD;
+    return idle_watch && status_settled(idle_since, at);
+  endfunction
+
+  function automatic bit engine_surely_holding(real at);
+    return hold_watch && status_settled(hold_since, at);
   endfunction
 
   function automatic int flag_state(int flag, real at);
@@ -836,7 +841,8 @@ module umve_tb;
         if (core_surely_in_reset(at) && !data[0]) fail("STATUS.CORE_RESET clear while the core is in reset");
         if (core_surely_live(at - SYNC_LAG) && core_surely_live(at) && data[0])
           fail("STATUS.CORE_RESET set while the core runs");
-        if (engine_surely_busy(at) && data[1]) fail("STATUS.IDLE set while a CU is searched");
+        if (engine_surely_holding(at) && data[1])
+          fail("STATUS.IDLE set while the engine holds a descriptor, a load or a result");
         if (engine_surely_idle(at) && !data[1]) fail("STATUS.IDLE clear with no CU in the engine");
       end
       6'h02: begin
@@ -929,10 +935,7 @@ module umve_tb;
     else begin
       if (error && address[7:2] < 6'h03 || error && address[7:2] > 6'h05)
         fail($sformatf("write to %h gave slverr", address));
-      if (address[7:2] == 6'h00) begin
-        enable_value = data[0];
-        enable_set_time = $realtime;
-      end
+      if (address[7:2] == 6'h00) enable_value = data[0];
       if (address[7:2] == 6'h02)
         for (int flag = 0; flag < 3; flag++)
           if (data[flag]) flag_clear_time[flag] = $realtime;
@@ -1239,6 +1242,12 @@ module umve_tb;
       end
     join
     while (!core_live) @(negedge clk);
+
+    // first CU of the new segment: source load stopped part way, plane load and descriptor held
+    plane_hold = 0;
+    descriptor_hold = 0;
+    source_hold = 0;
+    source_hold_word = 20;
     start_segment(segment + 1);
     epoch_time = $realtime;
     apb_read(ADDR_DEC_COUNT, data);
@@ -1246,10 +1255,42 @@ module umve_tb;
     apb_read(ADDR_DEC_COUNT, data);
     apb_read(ADDR_CU_COUNT, data);
     apb_read(ADDR_STATUS, data);
+    run_idle_loads();
     apb_poll = 1'b1;
     apb_poll_core = 1'b1;
     result_mode = 0;
     wait_segment();
+  endtask
+
+  task automatic expect_idle(bit expected, string state);
+    logic [31:0] data;
+    wait_cycles(int'((SYNC_LAG + 4.0 * PCLK_PERIOD) / period_ns));
+    apb_read(ADDR_STATUS, data);
+    $display("[%0t] STATUS.IDLE %0d with %s", $realtime, data[1], state);
+    if (data[1] != expected) fail($sformatf("STATUS.IDLE %0d with %s, expected %0d", data[1], state, expected));
+  endtask
+
+  // Release the first CU's streams one at a time, with STATUS read at each step
+  task automatic run_idle_loads();
+    while (source_word < source_hold_word) @(negedge clk);
+    expect_idle(1'b0, $sformatf("%0d words of a source load and no descriptor", source_word));
+
+    source_hold = 1;
+    source_hold_word = 0;
+    while (source_loads < 1) @(negedge clk);
+    expect_idle(1'b0, "a whole source load and no descriptor");
+
+    plane_hold = 1;
+    while (plane_loads < 1) @(negedge clk);
+    expect_idle(1'b0, "both loads and no descriptor");
+
+    descriptor_hold = 1;
+    wait_results(1);
+    expect_idle(1'b1, "the first CU done and the next one held");
+
+    plane_hold = MAX_CU;
+    descriptor_hold = MAX_CU;
+    source_hold = MAX_CU;
   endtask
 
   task automatic run_backpressure();
