@@ -29,6 +29,21 @@ bench:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
+# The whole flow from a clean build to GDS, the sign-off, and the project's own checks on the result
+SIGNOFF_OUT = build/signoff/umve
+FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv
+
+signoff:
+	rm -rf $(FLOW_DIR)
+	$(MAKE) --no-print-directory finish
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log
+	@failed=0; for check in $(FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) CHECK_DIR=$(FLOW_DIR)/checks \
+	        CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of the project's own checks failed"; \
+	[ $$failed -eq 0 ]
+
 # Gate of the placed design: constraints that match nothing, unconstrained endpoints, macros, supplies
 gate:
 	@test -f $(FLOW_DIR)/place/umve.odb || { echo "gate: FAIL, no placed design in $(FLOW_DIR)/place"; exit 1; }

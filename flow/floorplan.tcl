@@ -73,12 +73,12 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 set bank_width [expr {ceil(16.72 / $site_width) * $site_width}]
 set bank_height 84.0
 set quadrant_core [expr {$quadrant - 2 * $margin}]
-set channel [expr {($quadrant_core - 4 * $bank_width) / 2}]
+set channel [expr {($quadrant_core - 4 * $bank_width - $pair_gap) / 2}]
 if {$channel > $channel_max + $min_row_width / 2} {
     set channel $channel_max
 }
 set channel [expr {floor($channel / $placement_grid) * $placement_grid}]
-set block_width [expr {4 * $bank_width + 2 * $channel}]
+set block_width [expr {4 * $bank_width + 2 * $channel + $pair_gap}]
 puts [format "floorplan: bank channels %.2f um, spare strip %.2f um" $channel [expr {$quadrant_core - $block_width}]]
 proc snap {value step} {
     expr {round($value / $step) * $step}
@@ -89,7 +89,8 @@ proc snap_down {value step} {
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
-set offsets [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel}] [expr {3 * $bank_width + 2 * $channel}]]
+set offsets [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel + $pair_gap}] \
+    [expr {3 * $bank_width + 2 * $channel + $pair_gap}]]
 set orients {MY R0 MY R0}
 
 # Place banks 0 to 3 in the north-west quadrant, flush with the core's west and north edges
@@ -107,9 +108,12 @@ foreach index {0 1 2 3} {
     place_macro -macro_name [lindex $banks [expr {$index + 4}]] -location [list $x $bottom_y] -orientation [lindex $orients $index] -exact
 }
 
-# Place the source buffer in the inner corner, pins towards the south-west quadrant
-set source_x [snap_down [expr {$inner - 16.72}] $site_width]
-set source_y [snap_down [expr {$inner - 21.6}] 0.048]
+# Place the source buffer on the south edge of the south-west quadrant, pins towards the lanes
+# In the inner corner it blocked M1 to M4, and its supply straps M5, where every path between the
+# quadrants and the plane write bus cross, and the router left hundreds of shorts along its edge.
+# Its own traffic is one 60-bit word a cycle each way, so it stands clear of that crossing.
+set source_x [snap_down [expr {$inner - 16.72 - $source_clearance}] $site_width]
+set source_y [snap_up $near 0.048]
 place_macro -macro_name [lindex $sources 0] -location [list $source_x $source_y] -orientation R0 -exact
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

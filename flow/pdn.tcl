@@ -27,14 +27,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $mesh_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join M6 to M8 by via stacks through M7, and M8 to M9, at cut pitches that keep V6 and V8 cuts apart.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# Join M6 to M7, M7 to M8 and M8 to M9 where they cross, at cut pitches that keep the cuts 45 nm apart
+# as the deck asks. Each array is dense across the narrower strap and sparse along it.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.34}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cross each SRAM's M4 supply stripes with M5 straps, joined to the M6 straps above

@@ -61,8 +61,16 @@ set max_routing_layer M7
 # Macros keep 2 um free of rows all round, and rows shorter than 14 um beside them get no tap, so they are
 # cut. A bank pair's channel grows to 24 um at most, and any spare room goes to the L's centre.
 set macro_halo 2.0
+
+# The source buffer keeps this far from the south-east quadrant, leaving a corridor along the L's inner
+# seam for the lanes' wires to the south-east banks.
+set source_clearance 24.0
 set min_row_width 14.0
 set channel_max 24.0
+
+# Banks that stand back to back keep two sites apart: abutted, their M4 obstructions came 20 nm apart,
+# under the layer's spacing.
+set pair_gap 0.108
 
 # Taps at 25 um steps keep every cell within the kit's 30 um of one.
 set tap_master TAPCELL_ASAP7_75t_R
@@ -80,6 +88,12 @@ set m6_offset 1.0
 set mesh_width 1.6
 set mesh_pitch 16.2
 set mesh_offset [expr {$m6_offset + $m6_width / 2 - $mesh_width / 2}]
+
+# M7 straps run under the M9 straps and join M6 to M8 where they cross. A stack of vias along parallel
+# M6 and M8 straps broke the deck's V6 spacing and its 640 nm limit on the width of M7, so M7 carries
+# straps of its own, 0.544 um wide, as few as the mesh.
+set m7_width 0.544
+set m7_offset [expr {$mesh_offset + ($mesh_width - $m7_width) / 2}]
 set bank_strap_width 0.12
 set bank_strap_pitch 2.7
 set m8_resistance 8.4e-3
@@ -110,10 +124,22 @@ set sram_clock_lead 60
 set setup_margin 0
 set hold_margin 5
 
+# Slew and load are repaired once more on the global routes with a margin, since without it a few nets
+# came out of extraction up to 17 ps over the 320 ps limit.
+set slew_margin 10
+set cap_margin 10
+
 # The delay cells, which the platform's *xp* pattern bars, are freed for hold repair alone. Each gives
 # the delay of several buffers, so far fewer cells crowd the SRAMs' pin edges and the input ports.
 set hold_delay_cells {HB*_ASAP7_75t_*}
 
 # Routing
-# Filler cells alone fill the rows after routing, since decap cells can break spacing to its wires.
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The router's passes are bounded by count rather than time, so that a run repeats.
+set detail_route_iterations 12
+
+# Filler cells alone fill the rows after routing, since decap cells can break spacing to its wires. Each
+# flavor needs its own, as a filler must carry the implant of the cells beside it.
+set filler_masters {}
+foreach tag {R L SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

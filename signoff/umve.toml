@@ -3,10 +3,14 @@ include = "signoff/umve.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; another one can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/umve.v"
-def = "build/flow/final/umve.def"
-gds = "build/flow/final/umve.gds"
+synth = "$flow/synth/umve.v"
+def = "$flow/final/umve.def"
+gds = "$flow/final/umve.gds"
 
 [[mode]]
 name = "func"
