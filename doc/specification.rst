@@ -228,19 +228,28 @@ The eight banks take 8 x 16.72 x 84 = 11,236 um2 and the source buffer 361 um2, 
 The first full synthesis gave ``A_c`` = 6,082 um2, hence ``S`` = 208.9 um, which is rounded up so that half of it is a whole number of 2.16 um steps (rows and M4 tracks), to 211.68 um.
 The L then has 33,606 um2 of core.
 
+The RTL is frozen, and the outline with it: ``S`` = 211.68 um, a die of 44,808 um2 in its bounding square and 33,606 um2 in the L.
+The frozen netlist has 6,159 um2 of cells, which gives 52.8% at the floorplan, and the same ``S``.
+A later change of the RTL needs a reason from a report, a review or a failing test.
+
 ================================  ============================================================================
 Region                            Contents
 ================================  ============================================================================
 North-west quadrant               banks 0 to 3 (row classes 0 and 1), two facing pairs around their channels
 South-east quadrant               banks 4 to 7 (row classes 2 and 3), arranged the same way
-Inner corner of the L             source buffer, gather buffer, plane and source write pins
-South-west quadrant               lanes, row rotation, source registers, accumulation
+Inner corner of the L             gather buffer, plane and source write pins
+South-west quadrant               lanes, row rotation, source registers, accumulation, and the source buffer on its south edge
 West edge                         candidate generator, history list, rate and winner, ``cu_``, ``res_`` and ``dec_`` pins
 South edge                        APB registers and crossings, ``pclk``, scan pins
 ================================  ============================================================================
 
+The source buffer stands on the south edge of the south-west quadrant, 24 um clear of the seam with the south-east quadrant.
+In the inner corner, where the plan first put it, it blocked M1 to M4 and carried dense M5 supply straps exactly where the plane write bus and every path between the quadrants cross, and the router left hundreds of markers along its edge.
+Its own traffic is one 60-bit word a cycle each way, which a longer path carries easily.
+
 Each quadrant holds two bank pairs.
 In a pair the left bank is mirrored (MY) and the right one upright (R0), so that both pin edges face the pair's channel, where its alignment logic is placed.
+The two pairs of a quadrant stand back to back, two sites apart, since abutted banks break the M4 spacing between their obstructions.
 Banks are never rotated, because their supply stripes run horizontally on M4 and the M5 straps must cross them.
 Every macro keeps a 2 um halo free of rows, and a row shorter than 14 um beside a macro is removed, since it would get no tap.
 
@@ -256,9 +265,9 @@ Layer      Use
 M1, M2     followpin rails along the rows
 M5         straps, 0.12 um at 5.4 um, and straps at 2.7 um over each bank's M4 stripes
 M6         straps, 0.288 um at 5.4 um
-M7         via stacks only, from M6 to M8
+M7         straps, 0.544 um under the M9 straps, joining M6 to M8 where they cross
 M8, M9     mesh of 1.6 um straps at 16.2 um over the whole L, block supply pins on M9
 =========  ===========================================================================
 
-M8 runs parallel to M6, and its pitch is three M6 pitches, so every M8 strap lies over an M6 strap of its own net and joins it by a via stack.
+The M7 straps run under the M9 straps and join M6 and M8 where they cross, with via arrays whose cut pitch keeps 45 nm between cuts.
 For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW, and the limit is 3% of the supply per rail.

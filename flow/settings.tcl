@@ -44,9 +44,9 @@ set synth_effort medium
 
 # Floorplan
 # The core is an L, a square of side S less its north-east quadrant, filled to 54% by cells and macros.
-# S follows the netlist until the outline is frozen, and frozen_side then holds it in um.
+# S followed the netlist until the RTL was frozen, and frozen_side now holds it in um.
 set core_utilization 0.54
-set frozen_side ""
+set frozen_side 211.68
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
