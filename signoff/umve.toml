@@ -105,3 +105,50 @@ build = "sed -i '/set_input_delay.*cu_valid cu_data/d' constraints/umve_func.sdc
 command = "make gate"
 says = "is not timed"
 needs = ["build/flow/place/umve.odb"]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]",
+    "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]",
+    "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]",
+    "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]",
+    "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]",
+    "apb_wdata[31]", "cu_data[4]", "cu_data[5]", "cu_data[6]", "cu_data[7]", "dec_data[36]", "dec_data[37]",
+    "dec_data[38]", "dec_data[39]"]
+reason = "APB addresses are of 32-bit words, only bits 2:0 of a write hold writable fields, and the descriptor's bits 7:4 and the decision's bits 39:36 are reserved"
+
+# Crossings between clk and pclk, and the asynchronous resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.control_enable", "u_apb.idle_held", "u_apb.u_counter_handshake.acknowledge", "u_apb.u_counter_handshake.request", "u_apb.u_error_handshake.acknowledge", "u_apb.u_error_handshake.request"]
+reason = "ENABLE and IDLE are static levels, and the two handshakes' request and acknowledge are four-phase levels; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_apb_reset_sync.first_stage"]
+reason = "the APB reset enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.core_reset_flag"]
+reason = "the core domain's reset state enters a two-flop synchronizer in the APB domain, for CORE_RESET and slverr"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.error_word"]
+to = ["u_apb.error_flags"]
+reason = "the error word is held while the error handshake's request is high, and the APB side takes it only after that request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_snapshot"]
+to = ["u_apb.counter_copy"]
+reason = "the counter snapshot is held while the counter handshake's acknowledge is high, and the APB side copies it only after that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n enters the core reset synchronizer and reaches the core registers only through its scan-mode bypass, rst = scan_mode ? !rst_n : second_stage. With scan_mode held at 0 the bypass passes the synchronizer alone, but synthesis built the choice with a redundant consensus term (an OA222), which keeps an arc from rst_n open to a structural search"
