@@ -38,17 +38,17 @@ Test names are the testbench runs (``+test=NAME``).
      - At three lanes a 16x16 candidate issues over eight cycles and the winner register loads at cycle 16, with no margin.
      - medium
      - The rate term preloads the accumulator. Latency 11 at four lanes, which are built.
-     - RTL assertion; ``latency``
+     - RTL assertion in the accumulator; ``latency``
    * - Cell count
      - Physical cells (SRAM input hold buffers, scan hold buffers, repeaters, the clock tree) would put placed cells at 56,000 to 60,000 over a 50,000 synthesized estimate.
      - medium
      - About 43,000 synthesized cells plus 7,000 physical cells.
-     - First synthesis and placed counts in ``runs/``
+     - ``runs/synth-1.rst`` and the routed count in ``runs/route-2.rst``
    * - APB reset and toggles
      - After an APB command toggle, an APB reset alone returns the toggle to 0 and the core sees a command.
      - high
      - No toggles across domains. Events cross as four-phase handshakes, idle at reset on both sides.
-     - ``apb_reset``
+     - ``reset_apb``
    * - Row-start clear
      - A history clear written over APB cannot be placed on the edge between decision k and the next CU's bases.
      - high
@@ -63,17 +63,17 @@ Test names are the testbench runs (``+test=NAME``).
      - History entries and the result queue behind clock gates that open only on their enables keep stale values through a core reset.
      - medium
      - Every clock-gate wrapper is enabled while its domain's reset is asserted.
-     - ``core_reset``
+     - ``reset_core``
    * - Result before a core reset
      - A result transfers just before a core reset takes effect, and mode decision then sends a decision that lands on the emptied list.
      - medium
      - A core reset is a reset of the pipe, and the streams restart with it. A descriptor whose count has passed sets an error flag.
-     - ``core_reset``, ``errors``
+     - ``reset_core``, ``passed``
    * - Decision to history
      - 1.0 ns less the 0.5 ns input budget, setup, derate and uncertainty leaves about 0.38 ns for the compare and shift.
      - note
      - Budget corrected. The list is placed beside the ``dec_`` pins.
-     - Placed timing of that path in ``runs/``
+     - Placed timing of that path, ``runs/place-1.rst``
    * - Trial of a split partition
      - Mode decision tries a 16x16 area whole and as four 8x8 CUs. The second 8x8 CU either waits for a decision of the first that cannot exist before the split is chosen, or searches from bases that lack the first CU's vector.
      - high
@@ -83,4 +83,4 @@ Test names are the testbench runs (``+test=NAME``).
      - A plane load of 511 rows with its last flag on the final row leaves three rows in the gather buffer, or shifts every later CU by one row.
      - high
      - A load ends at its last flag. A partial group is flushed, transfers past the full length are dropped, and that CU returns no valid candidate.
-     - ``errors``
+     - ``frames``
