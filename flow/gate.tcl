@@ -91,7 +91,7 @@ if {$never > 5} {
 }
 puts "gate: [array size untimed] endpoints untimed in some mode, $never not timed as they must be"
 
-# Hold every macro to its quadrant, orientation and grid, and apart from the others
+# Hold every macro to its quadrant, orientation, site and track grid, and apart from the others
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set side [expr {[$die xMax] - [$die xMin]}]
 set half [expr {[$die xMin] + $side / 2}]
-set grid [expr {round($placement_grid * $dbu)}]
+set grid [expr {round($site_width * $dbu)}]
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
