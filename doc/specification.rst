@@ -87,12 +87,12 @@ Rate and cost
 
 The index code of a candidate has ``bits`` bits:
 
-==========================  ==============================
-Candidate                   ``bits``
-==========================  ==============================
-UMVE, step ``s``            ``1 + tu(s) + 2``
-AMVR, resolution ``r``      ``tu(r) + 1`` for ``k = 0``, ``tu(r) + 3`` otherwise
-==========================  ==============================
+===========================  ===========================================================
+Candidate                    ``bits``
+===========================  ===========================================================
+UMVE, step ``s``             ``1 + tu(s) + 2``
+AMVR, resolution ``r``       ``tu(r) + 1`` for ``k = 0``, ``tu(r) + 3`` for a neighbour
+===========================  ===========================================================
 
 where ``tu`` is the truncated unary length 1, 2, 3, 4, 4 for 0 to 4.
 
