@@ -44,11 +44,11 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
 
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own at its clock pin, fed from the tree above the leaf nearest that pin.
-# Tied straight to a leaf, its 25 fF pin and the wire to it slowed that leaf's registers by 30 ps. The feed
-# is taken sram_clock_lead earlier than the leaf, because every SRAM input asks 50 ps of hold while its
-# inputs have 220 ps of setup slack to spare and its outputs 170 ps of hold. Only nets reached from the
-# port through buffers alone are taken, so that no clock gate or inverter lies between.
+# Each SRAM gets its own buffer at its clock pin, fed sram_clock_lead ahead of the nearest leaf, because
+# its inputs ask 50 ps of hold and have setup slack to spare. Tied straight to a leaf, its 25 fF pin
+# slowed that leaf's registers by 30 ps.
+
+# Tell whether a net is reached from the port through buffers alone, with no clock gate or inverter
 proc from_port {net port} {
     foreach bterm [$net getBTerms] {
         return [expr {[$bterm getName] eq $port}]
@@ -64,6 +64,8 @@ proc from_port {net port} {
     }
     return 0
 }
+
+# List the drivers of the leaf nets that the port reaches, with their places
 proc leaf_drivers {port} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -83,9 +85,13 @@ proc leaf_drivers {port} {
     }
     return $leaves
 }
+
+# Give the early arrival at a buffer's output, the fast corner's
 proc early_arrival {inst} {
     get_property [get_pins [$inst getName]/Y] arrival_min_rise
 }
+
+# Find the leaf nearest each SRAM's clock pin
 estimate_parasitics -placement
 set leaves_of {}
 foreach sram $srams {
@@ -123,6 +129,7 @@ foreach sram $srams {
         set feed [[$above findITerm A] getNet]
     }
 
+    # Place the SRAM's own buffer at its clock pin
     set name "sram_[string map {. _} [$inst getName]]"
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
     $buffer setLocation [expr {int($px)}] [expr {int($py)}]

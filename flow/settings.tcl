@@ -116,6 +116,8 @@ set place_seed 1
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
+
+# The SRAMs are clocked this far ahead of the registers around them, at the fast corner.
 set sram_clock_lead 60
 
 # Timing repair
