@@ -43,7 +43,7 @@ Test names are the testbench runs (``+test=NAME``).
      - Physical cells (SRAM input hold buffers, scan hold buffers, repeaters, the clock tree) would put placed cells at 56,000 to 60,000 over a 50,000 synthesized estimate.
      - medium
      - About 43,000 synthesized cells plus 7,000 physical cells.
-     - ``runs/synth-1.rst`` and the routed count in ``runs/route-2.rst``
+     - Run records "First synthesis at full size" and "Second pass"
    * - APB reset and toggles
      - After an APB command toggle, an APB reset alone returns the toggle to 0 and the core sees a command.
      - high
@@ -73,7 +73,7 @@ Test names are the testbench runs (``+test=NAME``).
      - 1.0 ns less the 0.5 ns input budget, setup, derate and uncertainty leaves about 0.38 ns for the compare and shift.
      - note
      - Budget corrected. The list is placed beside the ``dec_`` pins.
-     - Placed timing of that path, ``runs/place-1.rst``
+     - Run record "Placed timing: decision port and alignment selects"
    * - Trial of a split partition
      - Mode decision tries a 16x16 area whole and as four 8x8 CUs. The second 8x8 CU either waits for a decision of the first that cannot exist before the split is chosen, or searches from bases that lack the first CU's vector.
      - high

@@ -6,7 +6,7 @@ It holds the interpolated reference planes and the source samples of the next CU
 The encoder has four such engines, one per pipe, and each is one flat instance of the block ``umve``.
 It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros.
 
-The ports, field layouts, register map and reset behaviour are in the interface description (``doc/interface.rst``).
+The ports, field layouts, register map and reset behaviour are in the interface description, Caserta-UMVE interface.
 This document gives the function bit-exactly, then the architecture, the clocks and the floorplan, and derives their sizes.
 
 Candidates and cost
