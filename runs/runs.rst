@@ -13,6 +13,7 @@ synth-1     synthesis                    -236.7    -23,038    ..         ..     
 place-1     placement                    -33.4     -54.3      ..         0         ..              about 39,000  ..                  ``place-1.rst``
 place-2     placement                    -48.9     -121.3     ..         0         ..              39,393        ..                  ``place-1.rst``
 place-3     placement                    -41.2     -444.0     ..         0         ..              39,729        ..                  ``place-1.rst``
+mutants-1   RTL bench, mutants           ..        ..         ..         ..        ..              ..            ..                  ``mutants-1.rst``
 route-1     GDS, whole sign-off          +21.7     0          +6.6       0         661             45,485        7,731               ``route-1.rst``
 route-2     GDS, whole sign-off          +15.5     0          +6.7       0         0               45,419        7,743               ``route-2.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
