@@ -52,10 +52,12 @@ write_db [file join $stage_dir ${top}_global.odb]
 # Route in detail, then mend what the router left
 detailed_route -output_drc [file join $stage_dir drc_route.rpt] -verbose 1 -droute_end_iter $detail_route_iterations
 finish_route
-set drc_report [file join $stage_dir drc.rpt]
-detailed_route -check_only -output_drc $drc_report
+
+# Count the markers left
 # The router takes the die's notch for an obstruction, so each pin on a notch edge shows markers that no
 # wire can mend. They are counted apart.
+set drc_report [file join $stage_dir drc.rpt]
+detailed_route -check_only -output_drc $drc_report
 set markers [open $drc_report]
 set marker_text [read $markers]
 close $markers
