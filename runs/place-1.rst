@@ -27,6 +27,9 @@ The datapath's own trial synthesis showed a second fault in the same netlist: th
 Third run
 ---------
 
+.. image:: place-3.png
+   :width: 320
+
 With the 332 and 333 and-or cells barred in synthesis, no alignment select drives more than 27 inputs.
 
 ==========  =========  =========  ==============  =========
