@@ -100,3 +100,8 @@ max = 560
 [[goal]]
 figure = "bench_search_cycles"
 max = 300
+
+# outline at RTL freeze: 54% starting utilization over the L gives S = 211.68 um; the bounding square
+[[goal]]
+figure = "die_area_um2"
+max = 44808.5
