@@ -38,6 +38,15 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the reset bypass cells that the RTL instantiates
+set bypass [get_cells -hierarchical -quiet {u_bypass u_select_inverter}]
+if {[llength $bypass] != 4} {
+    puts "synth: FAIL, found [llength $bypass] of the 4 reset bypass cells"
+    exit 1
+}
+set_dont_touch $bypass
+puts "synth: [llength $bypass] reset bypass cells kept"
+
 synthesize -effort $synth_effort
 report_results
 report_results > [file join $synth_dir results.txt]
