@@ -15,6 +15,19 @@ foreach lib $liberty_files {
 read_verilog [file join $flow_dir synth $top.v]
 link_design $top
 
+# Keep the reset bypass cells through every repair
+# Rebuilt, the bypass can gain a term that passes the reset port around its synchronizer.
+set bypass 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {reset_sync\.u_(bypass|select_inverter)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr bypass
+    }
+}
+if {$bypass != 4} {
+    error "floorplan: expected 4 reset bypass cells, found $bypass"
+}
+
 # Measure cells and macros
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -254,9 +254,15 @@ proc build_tree {port limit} {
             set buffer [place_buffer "${port}_tree_${level}_$index" $x $y]
             set net [odb::dbNet_create $block "${port}_tree_${level}_$index"]
             [$buffer findITerm Y] connect $net
+            # Move kept cells' pins too, and keep the cells
             foreach load $group {
-                [lindex $load 0] disconnect
-                [lindex $load 0] connect $net
+                set iterm [lindex $load 0]
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $net
+                $inst setDoNotTouch $kept
             }
             [$buffer findITerm A] connect $port_net
             lappend next [list [$buffer findITerm A] $x $y]

@@ -148,7 +148,7 @@ to = ["u_apb.counter_copy"]
 reason = "the counter snapshot is held while the counter handshake's acknowledge is high, and the APB side copies it only after that acknowledge has passed its synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n enters the core reset synchronizer and reaches the core registers only through its scan-mode bypass, rst = scan_mode ? !rst_n : second_stage. With scan_mode held at 0 the bypass passes the synchronizer alone, but synthesis built the choice with a redundant consensus term (an OA222), which keeps an arc from rst_n open to a structural search"
+to = ["u_reset_sync.first_stage"]
+reason = "the core reset enters its own two-flop synchronizer; the scan-mode bypass beside it is an instantiated AO22 whose rst_n input is blocked while scan_mode is low"
