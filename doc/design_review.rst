@@ -37,7 +37,7 @@ Test names are the testbench runs (``+test=NAME``).
    * - Latency at three lanes
      - At three lanes a 16x16 candidate issues over eight cycles and the winner register loads at cycle 16, with no margin.
      - medium
-     - The rate term preloads the accumulator. Latency 11 at four lanes, which are built.
+     - Latency 11 at four lanes, which are built. The rate term first preloaded the accumulator and is now added in the compare stage, which is still cycle 11.
      - RTL assertion in the accumulator; ``latency``
    * - Cell count
      - Physical cells (SRAM input hold buffers, scan hold buffers, repeaters, the clock tree) would put placed cells at 56,000 to 60,000 over a 50,000 synthesized estimate.
@@ -84,3 +84,13 @@ Test names are the testbench runs (``+test=NAME``).
      - high
      - A load ends at its last flag. A partial group is flushed, transfers past the full length are dropped, and that CU returns no valid candidate.
      - ``frames``
+   * - Rate add in the compare stage
+     - Reviewed before the RTL was changed. With the rate added in cycle 11, a routed trial at placement seed 1 still spread 162.4 ps: s11 gained only 13 ps, because its slowest path is the compare chain from the stored best index, which the sum joins partway, and s7 fell by 74 ps. Over placement seeds 1, 2 and 3 the spread was 181.7, 219.0 and 122.9 ps before the change and 162.4, 113.7 and 136.3 ps after it, so one draw cannot decide it.
+     - high
+     - The rate add stays in the compare stage, and the timing repair keeps a setup margin, so that the lane stages no longer trade all their slack for area and end at the clock's limit. Every shape, the first and last row groups, back-to-back candidates and CUs, write slots, uncosted candidates and ties were worked through with no fault, and the latency stays 11.
+     - Stage-arrival check of the sign-off run; run record of the three seeds
+   * - Width of the cost sum
+     - A mutant that cuts the cost sum to 18 bits passes every run, because the largest winner cost in the cases is 173,508. The largest valid cost is 523,776 + 28,671 = 552,447.
+     - medium
+     - A CU of the ``shapes`` run has a costed candidate above 2**19: complementary samples in a bent 4x4 pattern and lambda 0xFFFF.
+     - ``shapes``

@@ -112,7 +112,7 @@ Candidate generator           bases, the 65 candidates in index order, clamping,
 Plane read and alignment      bank addressing, write slots, gather buffer, column alignment beside each bank pair
 Source registers              source buffer control, the 256-sample register array and its row-group select
 SATD lanes                    ``LANES = 4`` lanes, each one 4x4 block a cycle
-Rate add and winner select    accumulation from the rate term, (cost, index) compare, winner register, result queue
+Rate add and winner select    accumulation from zero, rate add, (cost, index) compare, winner register, result queue
 History list                  eight entries and a snapshot, one-cycle compare and shift, decision count
 APB registers                 control, status, sticky error flags, counters, clock-domain crossings
 Port registers and control    descriptor queue, load framing, CU sequencing
@@ -159,15 +159,45 @@ Cycle     Stage
 2         row rotation, source row-group select, difference
 3, 4      horizontal then vertical butterflies
 5, 6      absolute values, block sum, halving
-7         lane sum
-8 to 10   accumulation over the row groups, starting from the rate term
-11        (cost, index) compare and winner register
+7         lane sum and accumulation over the row groups, from zero at the first row group
+8 to 10   delay: an 8-tall candidate's total waits two cycles, and the candidate's fields and rate term
+          travel with it
+11        rate add, (cost, index) compare and winner register
 ========  ====================================================================================
 
-The rate term is computed by the candidate generator and preloads the accumulator, so no separate rate stage is needed.
+The rate term is computed by the candidate generator, travels with the candidate's index and vector, and is added to the total in the compare stage.
+An earlier plan preloaded the accumulator with the rate term, which left the compare stage with a single 29-bit compare, 180 ps shorter than the lane stages in the routed design (see the stage-arrival table below).
 The winner register takes every candidate 11 cycles after its first row group issued, for every shape, which is within the 16 cycles that the encoder's CU schedule allows and leaves five cycles for timing closure.
 A CU starts only when a result-queue slot is reserved for it, so nothing after the issue stage ever stalls.
 Pipeline registers carry their cycle in their names (``s3_``, for example), and the stage-arrival table groups them by it.
+
+Stage arrivals
+~~~~~~~~~~~~~~
+
+Every arithmetic stage's worst arrival in the routed design must lie within 150 ps (15% of the period) of every other's.
+Stages 8 to 10 only delay the total and the candidate's fields and are checked to be plain register copies instead.
+The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include about 350 ps of clock tree.
+
+The lane stages, which hold most of the logic, end where the timing repair leaves them, 50 ps short of the clock's limit (see Timing repair in the flow's settings).
+The accumulation and the compare stage have less logic, and their arrivals follow their own depth.
+Before the rate add moved to the compare stage, that stage arrived 180 ps before the slowest lane stage.
+
+========  ==========  ==========
+Stage     Kind        Arrival ps
+========  ==========  ==========
+s2        arithmetic  1128.5
+s3        arithmetic  1171.2
+s4        arithmetic  1175.8
+s5        arithmetic  1189.4
+s6        arithmetic  1132.5
+s7        arithmetic  1076.9
+s8        delay       599.2
+s9        delay       596.1
+s10       delay       503.1
+s11       arithmetic  1105.7
+========  ==========  ==========
+
+The table is that of run stages-1 (placement seed 1), whose spread is 112.4 ps.
 
 Throughput
 ~~~~~~~~~~
@@ -237,7 +267,8 @@ Region                            Contents
 ================================  ============================================================================
 North-west quadrant               banks 0 to 3 (row classes 0 and 1), two facing pairs around their channels
 South-east quadrant               banks 4 to 7 (row classes 2 and 3), arranged the same way
-Inner corner of the L             gather buffer, plane and source write pins
+Bank channels                     each pair's column alignment and the gather buffer's rows for its banks
+Inner corner of the L             plane and source write pins
 South-west quadrant               lanes, row rotation, source registers, accumulation, and the source buffer on its south edge
 West edge                         candidate generator, history list, rate and winner, ``cu_``, ``res_`` and ``dec_`` pins
 South edge                        APB registers and crossings, ``pclk``, scan pins
@@ -253,7 +284,8 @@ The two pairs of a quadrant stand back to back, two sites apart, since abutted b
 Banks are never rotated, because their supply stripes run horizontally on M4 and the M5 straps must cross them.
 Every macro keeps a 2 um halo free of rows, and a row shorter than 14 um beside a macro is removed, since it would get no tap.
 
-The plane write pins lie on the notch edge above the south-east quadrant near the inner corner, where the gather buffer sits, and the source write pins on the notch edge beside the north-west quadrant.
+The plane write pins lie on the notch edge above the south-east quadrant near the inner corner, and the source write pins on the notch edge beside the north-west quadrant.
+The placer spreads the gather buffer along the bank channels of both quadrants, next to the write data inputs that its rows feed, rather than in the inner corner where the plan first put it.
 Signals route on M1 to M7.
 
 Power grid

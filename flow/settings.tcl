@@ -121,9 +121,13 @@ set clock_max_slew 60
 set sram_clock_lead 60
 
 # Timing repair
+# Without a setup margin the repair trades every path's slack for area, so the lane stages end at the
+# clock's limit, up to 190 ps after the lighter accumulation and compare stages. With 50 ps the stage
+# spread came to 92 to 120 ps over three placement seeds, against 150 allowed.
+set setup_margin 50
+
 # The SRAMs' inputs need 50 ps of hold at every corner. The margin covers the gap between estimated
 # and extracted wires.
-set setup_margin 0
 set hold_margin 5
 
 # Slew and load are repaired once more on the global routes with a margin, since without it a few nets

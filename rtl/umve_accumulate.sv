@@ -10,12 +10,12 @@ module umve_accumulate #(
   input  logic issue_cu_first,
   input  logic issue_cu_last,
   input  logic [6:0] issue_index,
+  input  logic [14:0] issue_rate,
   input  logic [31:0] issue_vector,
   input  logic s6_first_copy0,
   input  logic s6_first_copy1,
   input  logic s6_finish_tall,
   input  logic s6_finish_short,
-  input  logic [14:0] s6_rate,
   input  logic [3:0][16:0] s6_half,
   output logic win_valid,
   output logic [63:0] win_data
@@ -26,6 +26,7 @@ module umve_accumulate #(
     logic cu_first;
     logic cu_last;
     logic [6:0] index;
+    logic [14:0] rate;
     logic [31:0] vector;
   } candidate_t;
 
@@ -44,7 +45,7 @@ module umve_accumulate #(
 
   always_ff @(posedge clk) begin
     s0_candidate <= '{costed: issue_costed, cu_first: issue_cu_first, cu_last: issue_cu_last,
-                      index: issue_index, vector: issue_vector};
+                      index: issue_index, rate: issue_rate, vector: issue_vector};
     s1_candidate <= s0_candidate;
     s2_candidate <= s1_candidate;
     s3_candidate <= s2_candidate;
@@ -57,16 +58,16 @@ module umve_accumulate #(
     s10_candidate <= s9_candidate;
   end
 
-  // Add the lanes of a row group, starting from the rate term
-  // Each copy of the first flag selects half of the preload.
+  // Add the lanes of a row group to the total, starting from zero
+  // Each copy of the first flag clears half of the fed-back total.
   logic [21:0] preload;
   logic [21:0] s7_total;
   logic [21:0] s8_total;
   logic [21:0] s9_total;
 
   always_comb begin
-    preload[10:0] = s6_first_copy0 ? s6_rate[10:0] : s7_total[10:0];
-    preload[21:11] = s6_first_copy1 ? 11'(s6_rate[14:11]) : s7_total[21:11];
+    preload[10:0] = s6_first_copy0 ? 11'd0 : s7_total[10:0];
+    preload[21:11] = s6_first_copy1 ? 11'd0 : s7_total[21:11];
   end
 
   always_ff @(posedge clk) begin
@@ -95,7 +96,7 @@ module umve_accumulate #(
     end
   end
 
-  // Compare (cost, index) with the best of the CU
+  // Add the rate term and compare (cost, index) with the best of the CU
   logic update;
   logic [21:0] cost;
   logic better;
@@ -107,7 +108,7 @@ module umve_accumulate #(
 
   always_comb begin
     update = s7_finish_tall || s9_finish_short;
-    cost = s10_candidate.costed ? (s7_finish_tall ? s7_total : s9_total) : '1;
+    cost = s10_candidate.costed ? (s7_finish_tall ? s7_total : s9_total) + 22'(s10_candidate.rate) : '1;
     better = {cost, s10_candidate.index} < {s11_best_cost, s11_best_index};
   end
 

@@ -110,13 +110,6 @@ module umve_datapath #(
   logic [1:0] s0_group;
   logic s0_wide;
   logic [1:0] s0_rotate;
-  logic [14:0] s0_rate;
-  logic [14:0] s1_rate;
-  logic [14:0] s2_rate;
-  logic [14:0] s3_rate;
-  logic [14:0] s4_rate;
-  logic [14:0] s5_rate;
-  logic [14:0] s6_rate;
   logic [3:0] s0_lane_enable;
   logic [3:0] s1_lane_enable;
   logic [3:0] s2_lane_enable;
@@ -136,13 +129,6 @@ module umve_datapath #(
     s0_group <= issue_group;
     s0_wide <= issue_wide;
     s0_rotate <= issue_rotate;
-    s0_rate <= issue_rate;
-    s1_rate <= s0_rate;
-    s2_rate <= s1_rate;
-    s3_rate <= s2_rate;
-    s4_rate <= s3_rate;
-    s5_rate <= s4_rate;
-    s6_rate <= s5_rate;
     s0_lane_enable <= lane_enable;
     s1_lane_enable <= s0_lane_enable;
     s2_lane_enable <= s1_lane_enable;
@@ -223,12 +209,12 @@ module umve_datapath #(
     .issue_cu_first(issue_cu_first),
     .issue_cu_last(issue_cu_last),
     .issue_index(issue_index),
+    .issue_rate(issue_rate),
     .issue_vector(issue_vector),
     .s6_first_copy0(s6_first_copy0),
     .s6_first_copy1(s6_first_copy1),
     .s6_finish_tall(s6_finish_tall),
     .s6_finish_short(s6_finish_short),
-    .s6_rate(s6_rate),
     .s6_half(s6_half),
     .win_valid(win_valid),
     .win_data(win_data)
