@@ -31,7 +31,7 @@ early: $(PLACE_DEF)
 
 # The whole flow from a clean build to GDS, the sign-off, and the project's own checks on the result
 SIGNOFF_OUT = build/signoff/umve
-FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv
+FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv check-views
 
 signoff:
 	rm -rf $(FLOW_DIR)

@@ -1,10 +1,9 @@
-# Final database, netlist and timing of umve
+# Final database and timing of umve
 
 source flow/settings.tcl
 source flow/report.tcl
 set stage_dir [file join $flow_dir final]
-set views_dir [file join $stage_dir views]
-file mkdir $views_dir
+file mkdir $stage_dir
 set_thread_count $threads
 
 # Read the routed design with the slow and fast corners
@@ -29,20 +28,11 @@ source [file join $platform_dir setRC.tcl]
 write_db [file join $stage_dir $top.odb]
 write_def [file join $stage_dir $top.def]
 
-# Write the netlist without fillers and taps, and the constraints as timed on the tree
-write_verilog -remove_cells [concat $filler_masters $tap_master] [file join $stage_dir $top.v]
-write_sdc -no_timestamp [file join $stage_dir $top.sdc]
-write_abstract_lef -bloat_occupied_layers [file join $views_dir $top.lef]
-
-# Extract the routed wires
-# The kit has one set of extraction rules, so both corners' files hold the same parasitics. Shorts that
+# Extract the routed wires for the report
+# The views step writes the netlist, parasitics, constraints and abstract from the database. Shorts that
 # the router left only warn here, so that the timing of the rest is still reported.
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -allow_connection_faults
-foreach corner {ss ff} {
-    write_spef [file join $views_dir ${top}_$corner.spef]
-}
-read_spef [file join $views_dir ${top}_ss.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
 
 # Report routed timing at both corners
 set report [file join $stage_dir timing.txt]
