@@ -6,7 +6,7 @@ set stage_dir [file join $flow_dir final]
 file mkdir $stage_dir
 set_thread_count $threads
 
-# Read the routed design with the slow and fast corners
+# Read the design after the ECO with the slow and fast corners
 define_corners ss ff
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -18,7 +18,7 @@ foreach lib $liberty_files {
 foreach lib $fast_liberty_files {
     read_liberty -corner ff $lib
 }
-read_db [file join $flow_dir route $top.odb]
+read_db [file join $flow_dir eco $top.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -32,7 +32,7 @@ write_def [file join $stage_dir $top.def]
 # The views step writes the netlist, parasitics, constraints and abstract from the database. Shorts that
 # the router left only warn here, so that the timing of the rest is still reported.
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] {*}$::extract_timing_options
 
 # Report routed timing at both corners
 set report [file join $stage_dir timing.txt]

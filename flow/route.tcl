@@ -57,7 +57,7 @@ finish_route
 # The router takes the die's notch for an obstruction, so each pin on a notch edge shows markers that no
 # wire can mend. They are counted apart.
 set drc_report [file join $stage_dir drc.rpt]
-detailed_route -check_only -output_drc $drc_report
+check_routing $drc_report
 set markers [open $drc_report]
 set marker_text [read $markers]
 close $markers

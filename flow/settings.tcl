@@ -6,6 +6,9 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top umve
 
+# The router tool's own options
+source tools/pnr_hooks.tcl
+
 # Libraries at the slow corner, RVT first. The macros' views come last, because the first file sets the units.
 set vt_flavors {RVT LVT SLVT}
 set liberty_files {}
@@ -149,3 +152,23 @@ set filler_masters {}
 foreach tag {R L SL} {
     lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# ECO
+# An end is open below these slacks, in ps. Setup repair then aims eco_setup_margin further, because
+# aimed at the limit itself it left an end 0.1 ps short, and hold repair aims at hold_margin.
+set eco_setup_limit 0
+set eco_hold_limit 0
+set eco_setup_margin 5
+
+# Setup repair on the routed design sizes up, swaps flavors and buffers, and rebuilds no logic.
+set eco_setup_moves sizeup,vt_swap,buffer
+
+# New and resized cells are legalized among locked neighbours and may move this far, in um.
+set eco_max_displacement 10
+
+# A round repairs, places, routes and extracts again, and a second one takes up what the new wires left.
+# When the router stops on a pin that a placed cell cut off, the wires around the placed cells are
+# cleared, eco_access_reach um further at each attempt, and it starts again.
+set eco_rounds 2
+set eco_route_attempts 3
+set eco_access_reach 1.0

@@ -39,7 +39,7 @@ if {$view eq "layout"} {
     # that the router left only warn here.
     set rules [file join $platform_dir rcx_patterns.rules]
     set_extraction_rules_file $rules
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    extract_parasitics -ext_model_file $rules {*}$::extract_fault_options
     foreach corner {ss ff} {
         write_spef [file join $views_dir ${top}_$corner.spef]
         puts "views: [file join $views_dir ${top}_$corner.spef]"
