@@ -52,6 +52,7 @@
  "bench": {
   "top": "umve_tb",
   "files": [
+   "sim/umve_sim_counts.sv",
    "tb/umve_tb.sv"
   ],
   "inc": [],

@@ -138,6 +138,12 @@ Plane rows are therefore gathered into groups of four, one per row class, in an 
 The issue stage opens a write slot at a candidate boundary whenever a full group waits, and two in a row when two wait.
 A load is 128 group writes.
 
+A bank is enabled only in the cycles where it is written or read.
+A write slot writes one group into all eight banks, and a costed candidate reads every bank in each of its ``H / 4`` read cycles.
+A candidate that is not costed reads nothing, and in every other cycle the enable is low.
+A load of ``n`` rows therefore takes ``ceil(n / 4)`` group writes (rows after the 512th are dropped), and a CU with ``k`` costed candidates adds ``k * H / 4`` read cycles to every bank.
+The enables are registers, so in the first cycle of a core reset a bank can still complete the write or read that was set up before the reset, and from the second cycle on the enable is low.
+
 Source memory
 ~~~~~~~~~~~~~
 
@@ -145,6 +151,13 @@ The source buffer is one ``fakeram7_128x64``, two halves of 64 words, each word 
 A 16x16 CU is 43 words.
 Before a CU starts, 43 words are copied from its half into the source register array (256 samples of 10 bits), which feeds the lanes through a row-group select.
 The copy needs no descriptor, so it runs as soon as the source load is complete and the previous CU's last row group has passed the difference stage.
+
+The source buffer is enabled only for source port writes and for the copy's reads.
+Only the first 64 words of a load are written, each one cycle after its transfer.
+Every copy reads all 43 words of its half, whatever the shape and the load's framing, and a port write takes the port first, so the copy then waits a cycle.
+The clock gate of a word of the source register array opens only in the cycle where the copy writes that word, and while the core reset is asserted, so a copy opens each word's gate exactly once.
+As for the plane banks, the first cycle of a core reset can still complete a port write or a copy read that was set up before it.
+The testbench's memory and clock-gate models count these cycles, and every run compares the counts with these rules for the traffic that it sent.
 
 Search pipeline
 ~~~~~~~~~~~~~~~

@@ -28,6 +28,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The kit's clock gate is simulated by the project's model, which keeps the cell's function and counts
+# the cycles in which each gate opens, for the testbench's check of the source words' gates
+[sim]
+models = ["sim/ICGx1_ASAP7_75t_R.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]

@@ -1,5 +1,7 @@
 // ICGx1_ASAP7_75t_R simulation model for the project's simulations
 
+`include "sim/umve_sim_counts.sv"
+
 module ICGx1_ASAP7_75t_R (
   input  logic ENA,
   input  logic SE,
@@ -17,5 +19,14 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+  // Count the cycles in which the gate opens, by source word where the path names one
+  int word;
+
+  initial word = umve_sim_counts::gate_word($sformatf("%m"));
+
+  always @(posedge CLK) begin
+    if (enable_latched) umve_sim_counts::gate_opened(word);
+  end
 
 endmodule

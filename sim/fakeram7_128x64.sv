@@ -1,5 +1,7 @@
 // fakeram7_128x64 simulation model for the project's simulations
 
+`include "sim/umve_sim_counts.sv"
+
 module fakeram7_128x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -19,6 +21,13 @@ module fakeram7_128x64 (
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
     end
+  end
+
+  // Count enabled and written cycles
+  initial umve_sim_counts::source_memory();
+
+  always @(posedge clk) begin
+    if (ce_in) umve_sim_counts::source_cycle(we_in);
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // fakeram_256x128 simulation model for the project's simulations
 
+`include "sim/umve_sim_counts.sv"
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -19,6 +21,15 @@ module fakeram_256x128 (
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
     end
+  end
+
+  // Count enabled and written cycles
+  int bank;
+
+  initial bank = umve_sim_counts::plane_bank($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in) umve_sim_counts::plane_cycle(bank, we_in);
   end
 
 endmodule

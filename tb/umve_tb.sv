@@ -28,6 +28,8 @@ module umve_tb;
   localparam int CONSTANT = 1;
   localparam int COPY = 2;
   localparam int FLAT = 3;
+  localparam int BENT = 4;
+  localparam logic [15:0] BENT_PATTERN = 16'h6CA0;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
@@ -163,6 +165,7 @@ module umve_tb;
 
   function automatic int plane_sample(int kind, int unsigned seed_value, int phase, int column, int row);
     int unsigned key;
+    if (kind == BENT) return BENT_PATTERN[4 * (row & 3) + (column & 3)] ? 1023 : 0;
     if (kind == CONSTANT) key = phase << 10;
     else if (kind == FLAT) key = (row << 5) | column;
     else key = (phase << 10) | (row << 5) | column;
@@ -300,6 +303,10 @@ module umve_tb;
   // Result port behaviour: 0 random, 1 held low, 2 always ready
   int result_mode = 0;
 
+  // Source words offered in every other cycle. A copy that overlaps such a load waits once at every
+  // word, which is the only time that a source word's clock gate sees the copy pointer without a write.
+  bit source_alternate = 1'b0;
+
   // Stream holds for directed scenarios. Plane loads and descriptors from these CUs on wait,
   // and the source stream stops before word source_hold_word of load source_hold.
   int plane_hold = MAX_CU;
@@ -362,6 +369,9 @@ module umve_tb;
                              cu_target_x[entry] + index % width, cu_target_y[entry] + index / width);
         value = value + int'(mix(cu_seed[entry], 32'h20000 | index) & 32'h3);
         if (value > 1023) value = 1023;
+      end else if (cu_kind[entry] == BENT) begin
+        value = 1023 - plane_sample(BENT, cu_seed[entry], cu_target_phase[entry],
+                                    cu_target_x[entry] + index % width, cu_target_y[entry] + index / width);
       end else value = int'(mix(cu_seed[entry], 32'h10000 | index) & 32'h3FF);
       row[10 * sample +: 10] = 10'(value);
     end
@@ -446,6 +456,229 @@ module umve_tb;
     return count;
   endfunction
 
+  // Memory enables and clock gate openings.
+  // A window of counts starts at the edge where a core reset has surely acted, since the engine's
+  // state before it is unknown. Every count must lie between what the window's finished traffic
+  // needs and what all of its accepted traffic allows, and the two meet once the engine is quiet.
+  localparam int CANDIDATES = 65;
+  localparam int ROWS_STORED = 512;
+  localparam int STORED_WORDS = 64;
+  localparam int BANKS = umve_sim_counts::PLANE_BANKS;
+  localparam int WORDS = umve_sim_counts::SOURCE_WORDS;
+
+  bit window_open = 1'b0;
+  bit window_cut = 1'b0;
+  bit window_failed = 1'b0;
+  bit counts_missing = 1'b0;
+  int copies_printed = 0;
+  bit rst_n_one_edge_ago = 1'b1;
+  bit rst_n_two_edges_ago = 1'b1;
+  bit source_store_pending = 1'b0;
+
+  // Traffic of the window
+  int groups_committed = 0;
+  int groups_consumed = 0;
+  int reads_possible = 0;
+  int reads_done = 0;
+  int copies_possible = 0;
+  int copies_done = 0;
+  int source_stores = 0;
+  int reset_openings = 0;
+
+  // Counts at the start of the window
+  longint start_plane_enabled [BANKS];
+  longint start_plane_written [BANKS];
+  longint start_source_enabled = 0;
+  longint start_source_written = 0;
+  longint start_word_opened [WORDS];
+  longint start_other_opened = 0;
+
+  function automatic int costed_reads(int unit);
+    return (CANDIDATES - cu_invalid[cu_base + unit]) * shape_height(unit) / 4;
+  endfunction
+
+  function automatic int load_groups(int unit);
+    int rows;
+    rows = cu_plane_transfers[cu_base + unit];
+    if (rows > ROWS_STORED) rows = ROWS_STORED;
+    return (rows + 3) / 4;
+  endfunction
+
+  function automatic string span(longint low, longint high);
+    if (low == high) return $sformatf("%0d", low);
+    return $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  function automatic longint bank_enabled(int bank);
+    return umve_sim_counts::plane_enabled[bank] - start_plane_enabled[bank];
+  endfunction
+
+  function automatic longint bank_written(int bank);
+    return umve_sim_counts::plane_written[bank] - start_plane_written[bank];
+  endfunction
+
+  function automatic longint word_opened(int word);
+    return umve_sim_counts::word_gate_opened[word] - start_word_opened[word];
+  endfunction
+
+  // List every count that lies outside its bounds
+  function automatic string enable_problems();
+    string text;
+    longint enabled;
+    longint written;
+    longint low;
+    longint high;
+    text = "";
+    for (int bank = 0; bank < BANKS; bank++) begin
+      enabled = bank_enabled(bank);
+      written = bank_written(bank);
+      if (written < groups_consumed || written > groups_committed)
+        text = {text, $sformatf("; plane bank %0d written in %0d cycles, expected %s group writes", bank,
+                                written, span(groups_consumed, groups_committed))};
+      if (enabled - written < reads_done || enabled - written > reads_possible)
+        text = {text, $sformatf("; plane bank %0d enabled in %0d cycles without a write, expected %s read cycles of costed candidates",
+                                bank, enabled - written, span(reads_done, reads_possible))};
+      if (bank > 0 && (enabled != bank_enabled(0) || written != bank_written(0)))
+        text = {text, $sformatf("; plane bank %0d enabled in %0d cycles with %0d writes, bank 0 in %0d with %0d", bank,
+                                enabled, written, bank_enabled(0), bank_written(0))};
+    end
+
+    written = umve_sim_counts::source_written - start_source_written;
+    enabled = umve_sim_counts::source_enabled - start_source_enabled;
+    if (written < source_stores - int'(source_store_pending) || written > source_stores)
+      text = {text, $sformatf("; source buffer written in %0d cycles, expected %s port writes", written,
+                              span(source_stores - int'(source_store_pending), source_stores))};
+    if (enabled - written < WORDS * copies_done || enabled - written > WORDS * copies_possible)
+      text = {text, $sformatf("; source buffer enabled in %0d cycles without a write, expected %s copy reads",
+                              enabled - written, span(WORDS * copies_done, WORDS * copies_possible))};
+
+    low = reset_openings + copies_done;
+    high = reset_openings + copies_possible;
+    for (int word = 0; word < WORDS; word++)
+      if (word_opened(word) < low || word_opened(word) > high)
+        text = {text, $sformatf("; source word %0d clock gate opened in %0d cycles, expected %s (%0d in reset, %s copies)",
+                                word, word_opened(word), span(low, high), reset_openings,
+                                span(copies_done, copies_possible))};
+    if (text.len() > 2) text = text.substr(2, text.len() - 1);
+    return text;
+  endfunction
+
+  task automatic print_enables(string where);
+    longint low_bank;
+    longint high_bank;
+    longint low_word;
+    longint high_word;
+    low_bank = bank_enabled(0);
+    high_bank = low_bank;
+    for (int bank = 1; bank < BANKS; bank++) begin
+      if (bank_enabled(bank) < low_bank) low_bank = bank_enabled(bank);
+      if (bank_enabled(bank) > high_bank) high_bank = bank_enabled(bank);
+    end
+    low_word = word_opened(0);
+    high_word = low_word;
+    for (int word = 1; word < WORDS; word++) begin
+      if (word_opened(word) < low_word) low_word = word_opened(word);
+      if (word_opened(word) > high_word) high_word = word_opened(word);
+    end
+    $display("[%0t] enables %s: plane banks %s cycles with %0d writes (expected %s and %s), source buffer %0d cycles with %0d writes (expected %s and %s), source word gates %s openings (expected %s), other gates %0d openings",
+             $realtime, where, span(low_bank, high_bank), bank_written(0),
+             span(groups_consumed + reads_done, groups_committed + reads_possible), span(groups_consumed, groups_committed),
+             umve_sim_counts::source_enabled - start_source_enabled, umve_sim_counts::source_written - start_source_written,
+             span(source_stores - int'(source_store_pending) + WORDS * copies_done, source_stores + WORDS * copies_possible),
+             span(source_stores - int'(source_store_pending), source_stores), span(low_word, high_word),
+             span(reset_openings + copies_done, reset_openings + copies_possible),
+             umve_sim_counts::other_gate_opened - start_other_opened);
+  endtask
+
+  // Check the counts, and with the engine quiet also that no traffic is left open
+  task automatic check_enables(string where, bit quiet);
+    string problems;
+    if (!window_open || counts_missing) return;
+    print_enables(where);
+    problems = enable_problems();
+    if (problems != "") fail({"enables ", where, ": ", problems});
+    if (quiet && (groups_consumed != groups_committed || reads_done != reads_possible || copies_done != copies_possible))
+      fail($sformatf("enables %s: traffic still open, %s group writes, %s read cycles, %s copies", where,
+                     span(groups_consumed, groups_committed), span(reads_done, reads_possible),
+                     span(copies_done, copies_possible)));
+  endtask
+
+  // Every bank, the source buffer and every source word's gate must have one counting model
+  task automatic check_instances();
+    string text;
+    int banks_found;
+    int words_wrong;
+    text = "";
+    banks_found = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (umve_sim_counts::plane_banks_seen[bank] != 1)
+        text = {text, $sformatf(", %0d models for plane bank %0d", umve_sim_counts::plane_banks_seen[bank], bank)};
+      else banks_found++;
+    if (umve_sim_counts::plane_banks_unnamed != 0)
+      text = {text, $sformatf(", %0d plane bank models without a bank number in their path",
+                              umve_sim_counts::plane_banks_unnamed)};
+    if (umve_sim_counts::source_memories_seen != 1)
+      text = {text, $sformatf(", %0d source buffer models", umve_sim_counts::source_memories_seen)};
+    words_wrong = 0;
+    for (int word = 0; word < WORDS; word++)
+      if (umve_sim_counts::word_gates_seen[word] != 1) words_wrong++;
+    if (words_wrong != 0)
+      text = {text, $sformatf(", %0d of %0d source word clock gates not simulated by exactly one counting clock gate model",
+                              words_wrong, WORDS)};
+    $display("[%0t] counting models: %0d plane banks, %0d source buffer, %0d source word gates, %0d other gates",
+             $realtime, banks_found,
+             umve_sim_counts::source_memories_seen, WORDS - words_wrong, umve_sim_counts::other_gates_seen);
+    if (text != "") begin
+      counts_missing = 1'b1;
+      fail({"enable counts cannot be checked", text});
+    end
+  endtask
+
+  task automatic start_window();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      start_plane_enabled[bank] = umve_sim_counts::plane_enabled[bank];
+      start_plane_written[bank] = umve_sim_counts::plane_written[bank];
+    end
+    start_source_enabled = umve_sim_counts::source_enabled;
+    start_source_written = umve_sim_counts::source_written;
+    for (int word = 0; word < WORDS; word++) start_word_opened[word] = umve_sim_counts::word_gate_opened[word];
+    start_other_opened = umve_sim_counts::other_gate_opened;
+    groups_committed = 0;
+    groups_consumed = 0;
+    reads_possible = 0;
+    reads_done = 0;
+    copies_possible = 0;
+    copies_done = 0;
+    copies_printed = 0;
+    source_stores = 0;
+    reset_openings = 0;
+    window_open = 1'b1;
+    window_failed = 1'b0;
+  endtask
+
+  // Cut the window at each core reset and check the bounds between edges
+  always @(negedge clk) begin
+    string problems;
+    if (window_cut) begin
+      window_cut = 1'b0;
+      if (window_open) check_enables("at the core reset", 1'b0);
+      else check_instances();
+      start_window();
+    end else if (window_open && !counts_missing) begin
+      if (!window_failed) begin
+        problems = enable_problems();
+        if (problems != "") begin
+          window_failed = 1'b1;
+          fail({"enables: ", problems});
+        end
+      end
+      if (copies_done >= copies_printed + 16) begin
+        copies_printed = copies_done;
+        print_enables($sformatf("after %0d results", copies_done));
+      end
+    end
+  end
+
   // Core domain: stream drivers and port checks
   logic [63:0] held_data;
   bit held = 1'b0;
@@ -465,11 +698,28 @@ module umve_tb;
 
   always @(posedge clk) begin
     cycle++;
+
+    // count the edges where the synchronized core reset holds every clock gate open
+    if (!rst_n_two_edges_ago) reset_openings++;
+    rst_n_two_edges_ago = rst_n_one_edge_ago;
+    rst_n_one_edge_ago = rst_n;
+    source_store_pending = 1'b0;
+
     plane_fire = plane_valid && plane_ready;
     source_fire = src_valid && src_ready;
     descriptor_fire = cu_valid && cu_ready;
     decision_fire = dec_valid && dec_ready;
     result_fire = res_valid && res_ready;
+
+    // Take no handshake as a transfer before the core reset has acted. The outputs are unknown until
+    // then, and the streams must not depend on the engine's start state.
+    if (core_down) begin
+      plane_fire = 1'b0;
+      source_fire = 1'b0;
+      descriptor_fire = 1'b0;
+      decision_fire = 1'b0;
+      result_fire = 1'b0;
+    end
 
     // track the core reset from the pre-edge rst_n
     if (!rst_n) begin
@@ -524,6 +774,7 @@ module umve_tb;
       if (plane_fire) begin
         if (plane_transfer == 511 && !plane_last && cu_errors[cu_base + plane_loads][0])
           open_event(plane_loads, 0);
+        if (plane_transfer < ROWS_STORED && (plane_transfer % 4 == 3 || plane_last)) groups_committed++;
         plane_transfer++;
         if (plane_last) begin
           if (cu_plane_transfers[cu_base + plane_loads] < 512) open_event(plane_loads, 0);
@@ -535,8 +786,13 @@ module umve_tb;
       // source load
       if (source_fire) begin
         if (source_word == 0 && cu_errors[cu_base + source_loads][1]) open_event(source_loads, 1);
+        if (source_word < STORED_WORDS) begin
+          source_stores++;
+          source_store_pending = 1'b1;
+        end
         source_word++;
         if (src_last) begin
+          copies_possible++;
           source_loads++;
           source_word = 0;
         end
@@ -547,6 +803,7 @@ module umve_tb;
         descriptor_time[descriptors_accepted] = $realtime;
         descriptor_cycle[descriptors_accepted] = cycle;
         if (cu_errors[cu_base + descriptors_accepted][2]) open_event(descriptors_accepted, 2);
+        reads_possible += costed_reads(descriptors_accepted);
         descriptors_accepted++;
       end
 
@@ -583,6 +840,9 @@ module umve_tb;
                      shape_name(results_received), res_data);
           result_time[results_received] = $realtime;
           result_cycle[results_received] = cycle;
+          reads_done += costed_reads(results_received);
+          groups_consumed += load_groups(results_received);
+          copies_done++;
           results_received++;
         end
         result_seen = 1'b0;
@@ -615,6 +875,7 @@ module umve_tb;
 
     // switch streams at the edge after a core reset has surely acted
     if (core_low_edges == 3) begin
+      window_cut = 1'b1;
       if (switch_on_reset) begin
         if (stream_on && segment + 1 < segments) start_segment(segment + 1);
         else stream_on = 1'b0;
@@ -670,7 +931,7 @@ module umve_tb;
       // hold the offer until it is taken
     end else if (stream_on && source_loads < cu_total && results_received >= cu_load_gate[cu_base + source_loads]
                  && (source_loads < source_hold || source_loads == source_hold && source_word < source_hold_word)
-                 && chance(percent_source)) begin
+                 && (source_alternate ? !src_valid : chance(percent_source))) begin
       words = cu_source_words[cu_base + source_loads];
       src_valid <= 1'b1;
       src_data <= source_row(source_loads, source_word);
@@ -1056,6 +1317,7 @@ module umve_tb;
   task automatic wait_segment();
     while (!segment_finished()) @(negedge clk);
     $display("[%0t] segment %0d complete", $realtime, segment);
+    check_enables($sformatf("after segment %0d", segment), 1'b1);
   endtask
 
   task automatic wait_results(int count);
@@ -1324,6 +1586,7 @@ module umve_tb;
   initial begin : main
     int unsigned name_hash;
     if (!$value$plusargs("test=%s", test_name)) test_name = "shapes";
+    source_alternate = test_name == "window";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     name_hash = seed;
     for (int position = 0; position < test_name.len(); position++)
@@ -1359,6 +1622,7 @@ module umve_tb;
     apb_poll = 1'b0;
     check_latencies();
     quiet_checks();
+    check_enables("at the end of the run", 1'b1);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d mismatches", errors);
     $finish;

@@ -10,6 +10,8 @@ from umve_model import (  # noqa: E402
     candidate_vectors, index_bits, placement, round_to_resolution, search, skip_bases,
 )
 
+CASES = Path(__file__).resolve().parent / "cases"
+
 
 def flat_plane(phase, column, row):
     return 100
@@ -76,6 +78,40 @@ def test_tie_goes_to_lower_index():
     # source 1 above the plane: 8 per 4x4 block, four blocks
     outcome = search(descriptor, (0, 0), (0, 0), flat_plane, [101] * 64)
     assert outcome.result.cost == 32 + 2
+
+
+def bent_plane(phase, column, row):
+    return 1023 if 0x6CA0 >> (4 * (row & 3) + (column & 3)) & 1 else 0
+
+
+def test_largest_cost():
+    # differences of +-1023 in a bent pattern give the largest block sum at every offset
+    for shift_x in range(4):
+        for shift_y in range(4):
+            block = [[1023 - 2 * bent_plane(0, x + shift_x, y + shift_y) for x in range(4)]
+                     for y in range(4)]
+            assert block_satd(block) == 32736
+
+    # only step 4 in +x from base 0 is in the window, and its code has 7 bits
+    descriptor = Descriptor(lambda_value=0xFFFF, search=(-120, 64), origin=(504, -388))
+    source = [1023 - bent_plane(6, x, 13 + y) for y in range(16) for x in range(16)]
+    outcome = search(descriptor, (2002, -1499), (0, 0), bent_plane, source)
+    assert outcome.invalid == 64
+    assert outcome.result == Result(vector=(2018, -1499), cost=16 * 32736 + 28671, index=16,
+                                    found=True)
+    assert outcome.result.cost == 0x86DFF
+
+
+def test_cases_check_a_wide_cost():
+    # a result cost at or above 2**19 exposes a cost sum cut to 18 or 19 bits
+    costs = []
+    for line in (CASES / "shapes.txt").read_text().splitlines():
+        if line.startswith("cu "):
+            result = Result.unpack(int(line.split()[9], 16))
+            if result.found:
+                costs.append(result.cost)
+    print(f"shapes: {len(costs)} results, largest cost {max(costs)}")
+    assert max(costs) >= 1 << 19
 
 
 def test_no_valid_candidate():
