@@ -308,9 +308,11 @@ module umve_tb;
   bit source_alternate = 1'b0;
 
   // Stream holds for directed scenarios. Plane loads and descriptors from these CUs on wait,
-  // and the source stream stops before word source_hold_word of load source_hold.
+  // decisions from decision_hold on wait, and the source stream stops before word
+  // source_hold_word of load source_hold.
   int plane_hold = MAX_CU;
   int descriptor_hold = MAX_CU;
+  int decision_hold = MAX_DEC;
   int source_hold = MAX_CU;
   int source_hold_word = 0;
 
@@ -323,7 +325,6 @@ module umve_tb;
   real flag_clear_time [3] = '{0.0, 0.0, 0.0};
 
   // Reset tracking
-  int core_low_edges = 0;
   int core_high_edges = 100;
   bit core_down = 1'b1;
   bit core_live = 1'b0;
@@ -331,6 +332,8 @@ module umve_tb;
   real core_rise_time = -1.0;
   real core_previous_rise = -1.0e30;
   bit switch_on_reset = 1'b0;
+  bit repeat_on_reset = 1'b0;
+  bit core_reset_acts = 1'b0;
   real epoch_time = 0.0;
   bit check_reset_outputs = 1'b0;
 
@@ -473,6 +476,7 @@ module umve_tb;
   int copies_printed = 0;
   bit rst_n_one_edge_ago = 1'b1;
   bit rst_n_two_edges_ago = 1'b1;
+  bit rst_n_three_edges_ago = 1'b1;
   bit source_store_pending = 1'b0;
 
   // Traffic of the window
@@ -699,8 +703,11 @@ module umve_tb;
   always @(posedge clk) begin
     cycle++;
 
-    // count the edges where the synchronized core reset holds every clock gate open
+    // count the edges where the synchronized core reset holds every clock gate open,
+    // and find the first of them, where even a reset of one cycle acts
+    core_reset_acts = !rst_n_two_edges_ago && rst_n_three_edges_ago;
     if (!rst_n_two_edges_ago) reset_openings++;
+    rst_n_three_edges_ago = rst_n_two_edges_ago;
     rst_n_two_edges_ago = rst_n_one_edge_ago;
     rst_n_one_edge_ago = rst_n;
     source_store_pending = 1'b0;
@@ -722,16 +729,11 @@ module umve_tb;
     end
 
     // track the core reset from the pre-edge rst_n
-    if (!rst_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-      if (core_low_edges == 3) begin
-        core_down = 1'b1;
-        check_reset_outputs = 1'b1;
-      end
-    end else begin
-      core_low_edges = 0;
-      if (core_high_edges < 1000000) core_high_edges++;
+    if (!rst_n) core_high_edges = 0;
+    else if (core_high_edges < 1000000) core_high_edges++;
+    if (core_reset_acts) begin
+      core_down = 1'b1;
+      check_reset_outputs = 1'b1;
     end
 
     // outputs low and no transfer while the core is in reset
@@ -873,10 +875,11 @@ module umve_tb;
       decision_high_due = cycle + 8;
     end
 
-    // switch streams at the edge after a core reset has surely acted
-    if (core_low_edges == 3) begin
+    // switch streams at the edge where a core reset acts
+    if (core_reset_acts) begin
       window_cut = 1'b1;
-      if (switch_on_reset) begin
+      if (repeat_on_reset) start_segment(segment);
+      else if (switch_on_reset) begin
         if (stream_on && segment + 1 < segments) start_segment(segment + 1);
         else stream_on = 1'b0;
       end
@@ -909,7 +912,7 @@ module umve_tb;
     int words;
     bit ready_to_send;
     bit switching;
-    switching = core_low_edges == 3;
+    switching = core_reset_acts;
 
     // plane
     if (plane_valid && !plane_fire && stream_on && !switching) begin
@@ -965,7 +968,7 @@ module umve_tb;
 
     // decision
     unit = decisions_accepted;
-    ready_to_send = stream_on && unit < dec_total
+    ready_to_send = stream_on && unit < dec_total && unit < decision_hold
                     && descriptors_accepted >= dec_gate_descriptors[dec_base + unit]
                     && results_received >= dec_gate_results[dec_base + unit];
     if (ready_to_send && dec_gate_results[dec_base + unit] > 0)
@@ -1057,6 +1060,17 @@ module umve_tb;
       if (!hold_watch) hold_since = $realtime;
       hold_watch = 1'b1;
     end else hold_watch = 1'b0;
+  end
+
+  // Ports of an empty engine, watched after a core reset while no stream is offered
+  bit empty_watch = 1'b0;
+
+  always @(negedge clk) begin
+    if (empty_watch && (res_valid || !cu_ready || !dec_ready || !plane_ready || !src_ready)) begin
+      fail($sformatf("engine not empty after the core reset: res_valid %b res_data %h, ready cu %b decision %b plane %b source %b",
+                     res_valid, res_data, cu_ready, dec_ready, plane_ready, src_ready));
+      empty_watch = 1'b0;
+    end
   end
 
   // IDLE follows a state that has lasted through the synchronizer lag of both domains
@@ -1387,6 +1401,7 @@ module umve_tb;
 
   task automatic run_reset_core();
     logic [31:0] data;
+    int percent;
     wait_results(4);
     while (decisions_accepted < 14) @(negedge clk);
     result_mode = 1;
@@ -1407,10 +1422,61 @@ module umve_tb;
         apb_read(ADDR_INVALID_COUNT, data);
       end
     join
-    result_mode = 0;
     apb_read(ADDR_CU_COUNT, data);
     apb_read(ADDR_STATUS, data);
     release_poll_core();
+
+    // hold the results and decision 2, so that CU 2 waits behind two results and CU 3 for its count
+    decision_hold = 2;
+    while (!(descriptors_accepted == 4 && bases_read == 3 && res_valid)) @(negedge clk);
+    wait_cycles(20);
+    $display("[%0t] CUs 2 and 3 queued, CU 3 waiting for decision 2, plane load %0d at transfer %0d",
+             $realtime, plane_loads, plane_transfer);
+
+    // Offer decision 2 at the edge where a reset of one cycle enters the synchronizer. The reset then
+    // acts in the cycle where CU 3's bases are read, the only cycle in which a base read is under way.
+    repeat_on_reset = 1'b1;
+    percent = percent_decision;
+    fork
+      core_reset(1);
+      begin
+        @(negedge clk);
+        percent_decision = 100;
+        decision_hold = MAX_DEC;
+      end
+    join
+    @(negedge clk);
+    if (decisions_accepted != 3 || bases_read != 4)
+      fail($sformatf("decision 2 not accepted before the reset acted: %0d decisions, %0d bases read",
+                     decisions_accepted, bases_read));
+    else $display("[%0t] decision 2 accepted, CU 3's bases read as the reset acts", $realtime);
+
+    // restart the stream with every port held, and take any result at once
+    percent_decision = percent;
+    plane_hold = 0;
+    source_hold = 0;
+    source_hold_word = 0;
+    descriptor_hold = 0;
+    result_mode = 2;
+    @(negedge clk);
+    repeat_on_reset = 1'b0;
+    release_poll_core();
+    wait_cycles(4);
+    empty_watch = 1'b1;
+    wait_cycles(100);
+    expect_idle(1'b1, "no stream offered after the core reset");
+    if (empty_watch) $display("[%0t] no result and every port ready since the core reset", $realtime);
+    empty_watch = 1'b0;
+
+    // serve the first CU alone with its loads resident, so its search latency shows its start
+    cu_isolate[cu_base] = 1'b1;
+    plane_hold = 1;
+    source_hold = 1;
+    descriptor_hold = MAX_CU;
+    wait_results(1);
+    plane_hold = MAX_CU;
+    source_hold = MAX_CU;
+    result_mode = 0;
     wait_segment();
   endtask
 
