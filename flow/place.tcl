@@ -281,7 +281,19 @@ build_tree scan_mode $scan_tree_fanout
 global_connect
 
 # Buffer the ports and repair slew, capacitance and fanout
+# The kept reset bypass cells are released while the ports get their buffers, since they sit on rst_n
+# and preset_n, which would otherwise stay unbuffered.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 buffer_ports
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 

@@ -818,6 +818,9 @@ module umve_tb;
 
       // result
       if (res_valid && !result_seen && results_received < cu_total) begin
+        if (results_received >= bases_read)
+          fail($sformatf("CU %0d: result offered before its descriptor's count of %0d decisions was reached",
+                         results_received, descriptor_count(results_received)));
         result_seen_time[results_received] = $realtime;
         result_seen = 1'b1;
         for (int flag = 0; flag < 3; flag++)
@@ -1468,15 +1471,24 @@ module umve_tb;
     if (empty_watch) $display("[%0t] no result and every port ready since the core reset", $realtime);
     empty_watch = 1'b0;
 
-    // serve the first CU alone with its loads resident, so its search latency shows its start
+    // Serve the first CU alone with its loads resident, so that its search latency shows its start.
+    // Hold decision 1 until CU 2, the next CU in the first descriptor's place, has all else it needs.
     cu_isolate[cu_base] = 1'b1;
     plane_hold = 1;
     source_hold = 1;
     descriptor_hold = MAX_CU;
+    decision_hold = 1;
     wait_results(1);
     plane_hold = MAX_CU;
     source_hold = MAX_CU;
     result_mode = 0;
+    while (!(descriptors_accepted >= 3 && results_received >= 2 && plane_loads >= 3 && source_loads >= 3))
+      @(negedge clk);
+    $display("[%0t] CU 2 resident, decision 1 held", $realtime);
+    wait_cycles(400);
+    if (results_received == 2 && !res_valid)
+      $display("[%0t] no result of CU 2 before its count, decision 1 released", $realtime);
+    decision_hold = MAX_DEC;
     wait_segment();
   endtask
 
