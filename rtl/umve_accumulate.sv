@@ -77,19 +77,22 @@ module umve_accumulate #(
   end
 
   // Delay an 8-tall total by two cycles so that every shape reaches the compare in cycle 11
-  logic s7_finish_tall;
+  logic s7_finish_tall_copy0;
+  logic s7_finish_tall_copy1;
   logic s7_finish_short;
   logic s8_finish_short;
   logic s9_finish_short;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s7_finish_tall <= 1'b0;
+      s7_finish_tall_copy0 <= 1'b0;
+      s7_finish_tall_copy1 <= 1'b0;
       s7_finish_short <= 1'b0;
       s8_finish_short <= 1'b0;
       s9_finish_short <= 1'b0;
     end else begin
-      s7_finish_tall <= s6_finish_tall;
+      s7_finish_tall_copy0 <= s6_finish_tall;
+      s7_finish_tall_copy1 <= s6_finish_tall;
       s7_finish_short <= s6_finish_short;
       s8_finish_short <= s7_finish_short;
       s9_finish_short <= s8_finish_short;
@@ -97,7 +100,9 @@ module umve_accumulate #(
   end
 
   // Add the rate term and compare (cost, index) with the best of the CU
+  // Each copy of the tall flag chooses half of the total.
   logic update;
+  logic [21:0] total;
   logic [21:0] cost;
   logic better;
   logic [21:0] s11_best_cost;
@@ -107,8 +112,10 @@ module umve_accumulate #(
   logic s11_done;
 
   always_comb begin
-    update = s7_finish_tall || s9_finish_short;
-    cost = s10_candidate.costed ? (s7_finish_tall ? s7_total : s9_total) + 22'(s10_candidate.rate) : '1;
+    update = s7_finish_tall_copy0 || s9_finish_short;
+    total[10:0] = s7_finish_tall_copy0 ? s7_total[10:0] : s9_total[10:0];
+    total[21:11] = s7_finish_tall_copy1 ? s7_total[21:11] : s9_total[21:11];
+    cost = s10_candidate.costed ? total + 22'(s10_candidate.rate) : '1;
     better = {cost, s10_candidate.index} < {s11_best_cost, s11_best_index};
   end
 

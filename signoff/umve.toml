@@ -69,12 +69,13 @@ command = "make -f Makefile.checks check-fanout"
 says = "cells on u_issue.issue_ox[4]"
 needs = ["build/flow/place/umve.def"]
 
+# The stage check is judged on the routed database with its extracted wires, as the specification asks.
 [[fault]]
 name = "low_vt_cells_to_rvt"
-build = "sed -i 's/_ASAP7_75t_\\(L\\|SL\\) + PLACED/_ASAP7_75t_R + PLACED/' build/flow/place/umve.def"
-command = "make -f Makefile.checks check-stages"
+build = "sed -i 's/_ASAP7_75t_\\(L\\|SL\\) + \\(PLACED\\|FIXED\\)/_ASAP7_75t_R + \\2/' build/flow/final/umve.def"
+command = "make -f Makefile.checks check-stages CHECK_DEF=build/flow/final/umve.def CHECK_SPEF=build/flow/final/views/umve_ss.spef"
 says = "stage_arrival: FAIL, spread"
-needs = ["build/flow/place/umve.def"]
+needs = ["build/flow/final/umve.def", "build/flow/final/views/umve_ss.spef"]
 
 [[fault]]
 name = "scan_input_cut"
