@@ -43,10 +43,181 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 # Build the trees
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
 
+# Order each scan chain along the clock tree
+# A scan hop between two leaves loses the derates of both branches below their common buffer. Stitched by
+# location alone, 6,244 hops joined two leaves, and every scan hop that needed a hold cell was one of them.
+# Each chain keeps its flops and its last flop, and takes the branches of the tree one at a time, at every
+# level, in the order that placement met them.
+
+# List the clock nets from the port down to a net
+proc clock_path {net} {
+    global clock_paths
+    set name [$net getName]
+    if {![dict exists $clock_paths $name]} {
+        set path {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$driver getMaster] getName]]} {
+                error "cts: the clock net $name is driven by [$driver getName]"
+            }
+            set input [$driver findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm A]
+            }
+            set path [clock_path [$input getNet]]
+        }
+        dict set clock_paths $name [concat $path [list $name]]
+    }
+    dict get $clock_paths $name
+}
+
+# Give the flop that drives a net, through buffers and inverters
+proc scan_source {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            return $driver
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            return [scan_source [[$driver findITerm A] getNet]]
+        }
+        error "cts: [$net getName] reaches a scan input from [$driver getName], a $master"
+    }
+    return ""
+}
+
+# Remove the buffers and inverters that drove a net which nothing reads any more, back through their inputs
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unread $input
+    }
+}
+
+# Count the hops between two leaves
+proc leaf_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach flop $flops {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr changes
+        }
+        set previous $leaf
+    }
+    return $changes
+}
+
+# Find the chains from the scan inputs
+set heads {}
+set next_flop {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr scan_flops
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {$source eq ""} {
+        lappend heads $inst
+    } else {
+        dict set next_flop [$source getName] $inst
+    }
+}
+if {[llength $heads] != $chains_core + 1} {
+    error "cts: [llength $heads] scan chains found, against [expr {$chains_core + 1}]"
+}
+
+# Sort each chain by where placement first met each clock net on the way from the port, the last
+# flop's nets last
+set clock_paths {}
+set changes_before 0
+set changes_after 0
+set ordered_flops 0
+set unread {}
+foreach head $heads {
+    set members [list $head]
+    while {[dict exists $next_flop [[lindex $members end] getName]]} {
+        lappend members [dict get $next_flop [[lindex $members end] getName]]
+    }
+    incr ordered_flops [llength $members]
+    incr changes_before [leaf_changes $members]
+    set last [lindex $members end]
+    set place {}
+    foreach net [clock_path [[$last findITerm CLK] getNet]] {
+        dict set place $net [llength $members]
+    }
+    set keys {}
+    set index 0
+    foreach flop [lrange $members 0 end-1] {
+        set key {}
+        foreach net [clock_path [[$flop findITerm CLK] getNet]] {
+            if {![dict exists $place $net]} {
+                dict set place $net $index
+            }
+            append key [format %06d. [dict get $place $net]]
+        }
+        lappend keys [list $flop [format %s%06d $key $index]]
+        incr index
+    }
+    set order [concat [lmap item [lsort -index 1 $keys] {lindex $item 0}] [list $last]]
+    incr changes_after [leaf_changes $order]
+
+    # Stitch the chain again in its new order
+    set previous [[$head findITerm SI] getNet]
+    foreach flop $order {
+        set input [$flop findITerm SI]
+        set old [$input getNet]
+        if {$old ne $previous} {
+            $input disconnect
+            $input connect $previous
+            lappend unread [$old getName]
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+}
+if {$ordered_flops != $scan_flops} {
+    error "cts: the scan chains hold $ordered_flops of the $scan_flops scan flops"
+}
+foreach name [lsort -unique $unread] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_unread $net
+    }
+}
+puts "cts: scan chains change clock leaf $changes_after times, against $changes_before in placement order"
+
 # Hang each SRAM on the register tree
-# Each SRAM gets its own buffer at its clock pin, fed sram_clock_lead ahead of the nearest leaf, because
-# its inputs ask 50 ps of hold and have setup slack to spare. Tied straight to a leaf, its 25 fF pin
-# slowed that leaf's registers by 30 ps.
+# Each SRAM gets its own buffer at its clock pin, fed from the nearest leaf or from as far up the tree as
+# gives its inputs sram_hold_slack of hold at the fast corner, because they ask 50 ps of hold and have
+# setup slack to spare. Tied straight to a leaf, its 25 fF pin slowed that leaf's registers by 30 ps. The
+# feed climbs no higher than it must, since its wire to the SRAM loads a trunk of the tree: fed from the
+# trunks, the banks made the registers 41 ps later on average at the fast corner.
 
 # Tell whether a net is reached from the port through buffers alone, with no clock gate or inverter
 proc from_port {net port} {
@@ -86,9 +257,19 @@ proc leaf_drivers {port} {
     return $leaves
 }
 
-# Give the early arrival at a buffer's output, the fast corner's
-proc early_arrival {inst} {
-    get_property [get_pins [$inst getName]/Y] arrival_min_rise
+# Give the worst hold slack at an SRAM's inputs, at the fast corner
+proc input_hold {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend inputs [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set worst inf
+    foreach path [find_timing_paths -path_delay min -corner ff -to [get_pins $inputs] -group_path_count 1] {
+        set worst [get_property $path slack]
+    }
+    return $worst
 }
 
 # Find the leaf nearest each SRAM's clock pin
@@ -113,33 +294,28 @@ foreach sram $srams {
         }
     }
 
-    # Climb from the leaf until the feed leads it by sram_clock_lead
-    set target [expr {[early_arrival $leaf] - $sram_clock_lead}]
-    set feed [[$leaf findITerm A] getNet]
-    while {[llength [$feed getBTerms]] == 0} {
-        set above ""
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set above [$iterm getInst]
-            }
-        }
-        if {[early_arrival $above] <= $target} {
-            break
-        }
-        set feed [[$above findITerm A] getNet]
-    }
-
-    # Place the SRAM's own buffer at its clock pin
+    # Place the SRAM's own buffer at its clock pin, fed from the leaf
     set name "sram_[string map {. _} [$inst getName]]"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_$name]
     $buffer setLocation [expr {int($px)}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block clknet_$name]
     $sram_net setSigType CLOCK
+    set feed [[$leaf findITerm Y] getNet]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
-    puts [format "cts: %s clocked by %s from %s, near %s" [$inst getName] [[$leaf getMaster] getName] [$feed getName] [$leaf getName]]
+    estimate_parasitics -placement
+
+    # Climb the tree until the SRAM's inputs meet hold by sram_hold_slack
+    while {[input_hold $inst] < $sram_hold_slack && [llength [$feed getBTerms]] == 0} {
+        set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s clocked from %s, near %s, with %.1f ps of hold at its inputs" [$inst getName] [$feed getName] \
+        [$leaf getName] [input_hold $inst]]
 }
 global_connect
 detailed_placement
@@ -155,7 +331,7 @@ report_corners cts
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Legalize

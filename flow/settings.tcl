@@ -120,8 +120,11 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
 
-# The SRAMs are clocked this far ahead of the registers around them, at the fast corner.
-set sram_clock_lead 60
+# The SRAMs are clocked early enough to give their inputs this much hold at the fast corner, in ps, so
+# that repair adds no delay cells there. It is the hold margin and 5 ps more, since hold at the SRAMs'
+# inputs on the global routes read up to 2.6 ps more than sign-off's.
+set sram_hold_slack 10
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
 
 # Timing repair
 # Without a setup margin the repair trades every path's slack for area, so the lane stages end at the
@@ -129,8 +132,11 @@ set sram_clock_lead 60
 # spread came to 92 to 120 ps over three placement seeds, against 150 allowed.
 set setup_margin 50
 
-# The SRAMs' inputs need 50 ps of hold at every corner. The margin covers the gap between estimated
-# and extracted wires.
+# Hold repair pads no end that meets the margin, so the margin alone covers the gap between the flow's
+# timing and sign-off's. Padding narrow ends as well had put 495 delay cells at global route on ends that
+# met the margin by 1 to 25 ps. On the routed design the flow read hold at the fast corner 2.0 ps under
+# sign-off's at the worst end, and at most 2.9 ps over it at any end within 10 ps of the margin. A 3 ps
+# margin saved only 15 delay cells and left the ECO 25 hold ends to mend instead of 6.
 set hold_margin 5
 
 # Slew and load are repaired once more on the global routes with a margin, since without it a few nets
