@@ -72,20 +72,7 @@ proc slack_misses {corner side limit} {
 # wire mends, apart
 proc count_markers {report} {
     check_routing $report
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set markers [regexp -all {violation type:} $text]
-    set notch [regexp -all {srcs: [^\n]*obstruction:} $text]
-    set nets {}
-    foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        if {![string match *obstruction:* $sources]} {
-            foreach {match net} [regexp -all -inline {net:(\S+)} $sources] {
-                dict set nets $net 1
-            }
-        }
-    }
-    return [list [expr {$markers - $notch}] $notch [dict keys $nets]]
+    return [read_markers $report]
 }
 
 # Name the signal nets with two pins or more and no wire

@@ -41,7 +41,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental
@@ -58,12 +58,8 @@ finish_route
 # wire can mend. They are counted apart.
 set drc_report [file join $stage_dir drc.rpt]
 check_routing $drc_report
-set markers [open $drc_report]
-set marker_text [read $markers]
-close $markers
-set marker_count [regexp -all {violation type:} $marker_text]
-set notch_count [regexp -all {srcs: [^\n]*obstruction:} $marker_text]
-puts "route: [expr {$marker_count - $notch_count}] router violations and $notch_count between pins and the die's notch, see $drc_report"
+lassign [read_markers $drc_report] other_count notch_count
+puts "route: $other_count router violations and $notch_count between pins and the die's notch, see $drc_report"
 set antenna_count [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 puts "route: $antenna_count antenna violations"
 
