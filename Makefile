@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/umve.toml
 include Makefile.flow
 -include Makefile.checks
 
-.PHONY: all model-test cases-check bench early gate ci signoff
+.PHONY: all model-test cases-check bench early gate ci signoff pin-table
 
 all: place
 
@@ -43,6 +43,11 @@ signoff:
 	done; \
 	echo "signoff: $$failed of the project's own checks failed"; \
 	[ $$failed -eq 0 ]
+
+# Pin table of the integration notes, from the final layout of a named run
+PIN_TABLE_RUN ?= $(error give PIN_TABLE_RUN, the name of the run whose layout is in $(FLOW_DIR))
+pin-table:
+	python3 scripts/pin_table.py $(FINAL_DEF) --out doc/pin_table.rst --run $(PIN_TABLE_RUN)
 
 # Gate of the placed design: constraints that match nothing, unconstrained endpoints, macros, supplies
 gate:
