@@ -251,7 +251,8 @@ Counters cross as a snapshot under such a handshake.
 Test
 ----
 
-Every flop is a scan flop, in 16 chains stitched by placement: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
+Every flop is a scan flop, in 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
+The chains are stitched by location after placement and again in clock-tree order once the tree is built, keeping each chain's flops, so that a hop rarely joins two leaves of the tree and needs no delay cell for hold.
 ASAP7's SDFH flops have only an inverted output, so the chains invert.
 Clock gates are ICG cells with their test enable on ``scan_en``.
 The ``shift`` mode times both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
