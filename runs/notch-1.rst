@@ -53,5 +53,6 @@ What changed
 The routing and ECO steps now count a marker as the notch's only when it names a net and the obstruction and its box lies on a notch edge, so a marker against any other obstruction is counted with the rest.
 The LEF abstract had obstructed all layers over the whole square, notch included, which would have buried these pins at the chip level; its obstructions are now cut to the L (see the views record, ``views-1.rst``).
 
-Not checked: a check of the project's own that every pin and wire shape lies inside the L, which would close the gap that the planted trial showed.
+The project's own ``check-views``, which ``make signoff`` runs, closes the gap that the planted trial showed for the block's own wires: every M1 to M9 shape of the GDS's top cell must lie under the LEF's obstructions, and those must lie inside the L, and a pin moved into the notch failed it (``views-1.rst``).
+Not checked: the metal of via cells, which are instances in the GDS and not shapes of its top cell.
 The DRC deck draws 97 of 484 windows, which covered 141 of the 308 notch pins at its default seed.
