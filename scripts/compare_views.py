@@ -29,6 +29,8 @@ def parse_arguments():
                         help="a corner's timing model and the block's boundary timing from compare_views.tcl")
     parser.add_argument("--sdc", required=True, help="constraints of the models, for their cell delay derates")
     parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--tighter-bound", type=float, required=True,
+                        help="largest difference allowed where the model asks more of the top than the block needs, in ps")
     return parser.parse_args()
 
 
@@ -227,7 +229,7 @@ def group_of(port):
     return None
 
 
-def compare_timing(corner, model_path, table_path, derates, bound, failures):
+def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound, failures):
     try:
         cell_name, arcs, loads = read_model(model_path)
         figures, clocks = read_block_timing(table_path)
@@ -295,10 +297,19 @@ def compare_timing(corner, model_path, table_path, derates, bound, failures):
         key, model, block = max(entries, key=lambda entry: abs(entry[1] - entry[2]))
         line += f"  {model - block:+.2f} ({' '.join(key[1:])})"
         print(line)
+        # A model that asks less of the top than the block needs fails at the bound. One that asks more is
+        # safe for the top, and is listed, and fails only at the wider bound for tighter models.
         for key, model, block in entries:
-            if abs(model - block) > bound:
-                failures.add(f"{corner}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block",
-                             f"{corner} difference")
+            looser = model - block if key[4] == "early" else block - model
+            if looser > bound:
+                failures.add(f"{corner}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
+                             f"{looser:.2f} ps looser", f"{corner} difference")
+            elif -looser > tighter_bound:
+                failures.add(f"{corner}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
+                             f"{-looser:.2f} ps tighter", f"{corner} difference")
+            elif -looser > bound:
+                print(f"compare_views: note, {corner}: {' '.join(key)} is {model:.2f} ps in the model and "
+                      f"{block:.2f} ps in the block, {-looser:.2f} ps tighter for the top")
 
 
 # Layout
@@ -501,7 +512,7 @@ def main():
     print(f"compare_views: delay arcs of the models derated by {derates['early']} early and {derates['late']} late, "
           f"as the top derates any cell; their checks carry the block's own derates")
     for corner, model, table in arguments.timing:
-        compare_timing(corner, model, table, derates, arguments.bound, failures)
+        compare_timing(corner, model, table, derates, arguments.bound, arguments.tighter_bound, failures)
     try:
         compare_layout(arguments.lef, arguments.gds, arguments.tech, failures)
     except (OSError, RuntimeError, ValueError) as error:
@@ -509,7 +520,7 @@ def main():
     if failures.count:
         print(f"compare_views: FAIL, {failures.count} differences or unread items, bound {arguments.bound} ps")
         sys.exit(1)
-    print(f"compare_views: PASS, models within {arguments.bound} ps of the block at "
+    print(f"compare_views: PASS, models within {arguments.bound} ps of the block, or at most {arguments.tighter_bound} ps tighter, at "
           f"{' and '.join(corner for corner, _, _ in arguments.timing)}, LEF outline and pins equal to the GDS's")
 
 
