@@ -29,14 +29,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Keep the cells that earlier stages placed on purpose
-# The database does not carry dont_touch, so the clock gates, the SRAMs' clock buffers and the reset
-# bypass are marked again, or the repairs may size or remove them.
-set kept [concat [get_cells -quiet -filter "ref_name =~ ICG*" *] [get_cells -quiet clkbuf_sram_*] \
-              [get_cells -quiet {*u_reset_sync*u_bypass *u_reset_sync*u_select_inverter}]]
-if {[llength $kept]} {
-    set_dont_touch $kept
+# The reset bypass cells and the port nets carry their mark from earlier stages. The clock gates and
+# the SRAMs' clock buffers are marked here, or the repairs may size or remove them.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_sram_* $name]} {
+        $inst setDoNotTouch 1
+    }
+    incr kept [$inst isDoNotTouch]
 }
-puts "eco: [llength $kept] clock gates, SRAM clock buffers and bypass cells kept"
+puts "eco: $kept clock gates, SRAM clock buffers and bypass cells kept"
+
+# Hold slews under the library's limit by the repair's slew margin
+# The sign-off's extraction read the scan-enable tree's slews up to 3% above this stage's.
+set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_design]
 
 # Extract the routed wires into both corners
 set rules [file join $platform_dir rcx_patterns.rules]

@@ -223,9 +223,9 @@ proc split_groups {loads limit} {
     set half [expr {[llength $sorted] / 2}]
     concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]
 }
-proc place_buffer {name x y} {
-    global db block dbu scan_buffer
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
+proc place_buffer {name x y master} {
+    global db block dbu
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     return $buffer
@@ -251,7 +251,8 @@ proc build_tree {port limit} {
                 set x [expr {double($px) / $dbu}]
                 set y [expr {double($py) / $dbu}]
             }
-            set buffer [place_buffer "${port}_tree_${level}_$index" $x $y]
+            set master [expr {$level >= 2 ? $::scan_trunk_buffer : $::scan_buffer}]
+            set buffer [place_buffer "${port}_tree_${level}_$index" $x $y $master]
             set net [odb::dbNet_create $block "${port}_tree_${level}_$index"]
             [$buffer findITerm Y] connect $net
             # Move kept cells' pins too, and keep the cells

@@ -39,7 +39,8 @@ estimate_parasitics -global_routing
 report_corners global_route
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair removes no buffer, since removing them had joined two input ports straight to logic.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]

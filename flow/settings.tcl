@@ -107,6 +107,11 @@ set chains_core 15
 set scan_tree_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_R
 
+# From the second level up, a test-signal tree's buffers drive their loads across a quadrant. With
+# BUFx4 there, the sign-off read 330 to 338 ps of slew at the first level's inputs, over the limit of
+# 320, where the flow's own extraction read under 290.
+set scan_trunk_buffer BUFx12f_ASAP7_75t_R
+
 # Placement
 # Of densities 0.55, 0.62 and 0.70 over three seeds each, 0.55 gave the best worst slack (mean -19 ps,
 # against -33 and -36).
@@ -143,6 +148,9 @@ set hold_margin 5
 # came out of extraction up to 17 ps over the 320 ps limit.
 set slew_margin 10
 set cap_margin 10
+
+# The kit's cells allow a transition of 320 ps at their pins.
+set slew_limit 320
 
 # The delay cells, which the platform's *xp* pattern bars, are freed for hold repair alone. Each gives
 # the delay of several buffers, so far fewer cells crowd the SRAMs' pin edges and the input ports.
