@@ -329,8 +329,7 @@ report_clock_skew -digits 1
 report_corners cts
 
 # Repair setup, then hold at both corners
-# Setup repair removes no buffer, since removing them had joined two input ports straight to logic.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
