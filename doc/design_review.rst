@@ -88,7 +88,7 @@ Test names are the testbench runs (``+test=NAME``).
      - Reviewed before the RTL was changed. With the rate added in cycle 11, a routed trial at placement seed 1 still spread 162.4 ps: s11 gained only 13 ps, because its slowest path is the compare chain from the stored best index, which the sum joins partway, and s7 fell by 74 ps. Over placement seeds 1, 2 and 3 the spread was 181.7, 219.0 and 122.9 ps before the change and 162.4, 113.7 and 136.3 ps after it, so one draw cannot decide it.
      - high
      - The rate add stays in the compare stage, and the timing repair keeps a setup margin, so that the lane stages no longer trade all their slack for area and end at the clock's limit. Every shape, the first and last row groups, back-to-back candidates and CUs, write slots, uncosted candidates and ties were worked through with no fault, and the latency stays 11.
-     - Stage-arrival check of the sign-off run; run record of the three seeds
+     - Stage-arrival check of route-4; ``runs/stages-1.rst``
    * - Width of the cost sum
      - A mutant that cuts the cost sum to 18 bits passes every run, because the largest winner cost in the cases is 173,508. The largest valid cost is 523,776 + 28,671 = 552,447.
      - medium

@@ -191,26 +191,28 @@ Every arithmetic stage's worst arrival in the routed design must lie within 150 
 Stages 8 to 10 only delay the total and the candidate's fields and are checked to be plain register copies instead.
 The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include about 350 ps of clock tree.
 
-The lane stages, which hold most of the logic, end where the timing repair leaves them, 50 ps short of the clock's limit (see Timing repair in the flow's settings).
-The accumulation and the compare stage have less logic, and their arrivals follow their own depth.
+The lane stages, which hold most of the logic, end where the timing repair leaves them, near 50 ps short of the clock's limit (see Timing repair in the flow's settings).
+The accumulation and the compare stage have less logic, and their arrivals follow their own depth and their placement.
 Before the rate add moved to the compare stage, that stage arrived 180 ps before the slowest lane stage.
 
-========  ==========  ==========
-Stage     Kind        Arrival ps
-========  ==========  ==========
-s2        arithmetic  1128.5
-s3        arithmetic  1171.2
-s4        arithmetic  1175.8
-s5        arithmetic  1189.4
-s6        arithmetic  1132.5
-s7        arithmetic  1076.9
-s8        delay       599.2
-s9        delay       596.1
-s10       delay       503.1
-s11       arithmetic  1105.7
-========  ==========  ==========
+========  ==========  =========  ==========
+Stage     Kind        Registers  Arrival ps
+========  ==========  =========  ==========
+s2        arithmetic  768        1114.3
+s3        arithmetic  896        1179.1
+s4        arithmetic  1024       1210.3
+s5        arithmetic  304        1181.7
+s6        arithmetic  129        1140.5
+s7        arithmetic  82         1137.0
+s8        delay       80         595.0
+s9        delay       80         595.8
+s10       delay       57         481.3
+s11       arithmetic  63         1070.9
+========  ==========  =========  ==========
 
-The table is that of run stages-1 (placement seed 1), whose spread is 112.4 ps.
+The table is that of the closing run route-4, with the sign-off's extracted wires, and its spread is 139.4 ps, from the compare stage to s4.
+Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1077 ps over every trial since its rate add, while the lane stages moved between 1190 and 1233 ps with the placement and the repair's settings.
+The window is therefore held by a thin margin: the last trials spread the stages over 132.5 to 148.6 ps, and one that kept every buffer through repair missed by 1.3 ps (``runs/route-3.rst``).
 
 Throughput
 ~~~~~~~~~~

@@ -16,7 +16,15 @@ place-3     placement                    -41.2     -444.0     ..         0      
 mutants-1   RTL bench, mutants           ..        ..         ..         ..        ..              ..            ..                  ``mutants-1.rst``
 route-1     GDS, whole sign-off          +21.7     0          +6.6       0         661             45,485        7,731               ``route-1.rst``
 route-2     GDS, whole sign-off          +15.5     0          +6.7       0         0               45,419        7,743               ``route-2.rst``
+stages-1    GDS, stage check             +85.0     0          +6.6       0         0               46,574        7,853               ``stages-1.rst``
+hold-1      GDS, slack check             +72.3     0          +6.7       0         0               41,581        7,540               ``hold-1.rst``
+notch-1     GDS, DRC and routing checks  +14.8     0          +6.8       0         0               ..            ..                  ``notch-1.rst``
+views-1     views of route-2             +15.5     0          +6.7       ..        ..              45,419        7,743               ``views-1.rst``
+mutants-2   RTL bench, mutants           ..        ..         ..         ..        ..              ..            ..                  ``mutants-2.rst``
+route-3     GDS, whole sign-off          +69.3     0          +0.6       0         0               41,250        7,513               ``route-3.rst``
+route-4     GDS, whole sign-off          +62.4     0          +4.0       0         0               41,150        7,515               ``route-4.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
-Router markers count those between nets or cells; route-2's router also marked the notch-edge pins' ends against the die outline, which the sign-off does not count.
+Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
+The trial rows give the flow's own figures at 4 or 8 threads, and the whole sign-off rows the sign-off's.
 The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks and fan-out wires, before any repair.
