@@ -47,17 +47,28 @@ Timing views and the exceptions at the ports
 The models are written from ``umve_model.sdc``, the functional constraints without driving cells and without the exceptions that name ports, since the model writer would drop some of them and half-keep others.
 You must therefore set these exceptions at the top yourself:
 
-================================================  ======================================================  ======================================================
-Exception in the block                            What the model gives                                    What the top must set
-================================================  ======================================================  ======================================================
-``rst_n`` and ``preset_n``: maximum delay 1 ns,   setup and hold arcs against the clock at the pin, and   a maximum delay from the reset source to each pin and
-no hold check                                     no through arcs                                         a false hold path, as the resets assert asynchronously
-``scan_in``: maximum delay 5 ns, no hold check    setup and hold arcs against ``clk`` (chains 0 to 14)    in functional mode, cut ``scan_in``; in shift, time
-                                                  or ``pclk`` (chain 15)                                  the chains with these arcs at 100 MHz
-``scan_out``: maximum delay 5 ns, no hold check   clock-to-output arcs                                    the same, with the next element of the chain
-``clk`` to ``pclk`` and back: maximum delay 1 ns  nothing, as every crossing is inside the block         nothing for the block; declare the clocks unrelated
-``scan_mode`` and ``scan_en``: held at 0          no arcs                                                 hold them at 0 in functional mode and 1 in shift
-================================================  ======================================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Exception in the block
+     - What the model gives
+     - What the top must set
+   * - ``rst_n`` and ``preset_n``: maximum delay 1 ns, no hold check
+     - setup and hold arcs against the clock at the pin, and no through arcs
+     - a maximum delay from the reset source to each pin, and a false hold path, as the resets assert asynchronously
+   * - ``scan_in``: maximum delay 5 ns, no hold check
+     - setup and hold arcs against ``clk`` (chains 0 to 14) or ``pclk`` (chain 15)
+     - in functional mode, cut ``scan_in``; in shift, time the chains with these arcs at 100 MHz
+   * - ``scan_out``: maximum delay 5 ns, no hold check
+     - clock-to-output arcs
+     - the same, with the next element of the chain
+   * - ``clk`` to ``pclk`` and back: maximum delay 1 ns
+     - nothing, as every crossing is inside the block
+     - nothing for the block; declare the clocks unrelated
+   * - ``scan_mode`` and ``scan_en``: held at 0
+     - no arcs
+     - hold them at 0 in functional mode and at 1 in shift
 
 The models' delay arcs carry no derate while their checks carry the block's own, so derate the block's delay arcs like any cell (5%).
 ``make check-views`` compares every arc of the models with the block's own timing of its netlist and SPEF at both corners, and the LEF with the GDS.
