@@ -46,6 +46,16 @@ Mutants                                    29 of 30, 19 of 20                  3
 DRC, LVS, router markers                   0, clean, 0                         0, clean, 0 (and 616 at the notch)
 =========================================  ==================================  ==================================
 
+After it, ``signoff run signoff/umve.toml --release -D flow=build/flow`` on the same layout passed the release bars, in 27 minutes:
+
+::
+
+    PASS  faults       9 of 9 items passed, 174 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS umve: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The stage-arrival table of this run, with the sign-off's extracted wires, is ``route-4-stage-arrival.txt``.
+
 The views' comparison listed eight input arcs of ``plane_valid``, ``dec_data[34]`` and ``dec_valid`` at 3.5 to 6.4 ps tighter in the models than in the block's own timing, the side that is safe for the top; their cause was not found.
 The DRC deck drew 97 of the die's 484 windows at its default seed.
 
