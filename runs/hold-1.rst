@@ -20,6 +20,13 @@ Other                                      48               65                0 
 Total                                      3,478 (230 um2)  5,542 (352 um2)   352 (28 um2)      451 (36 um2)
 =========================================  ===============  ================  ================  =================
 
+::
+
+    hold_groups: cts total         3478 cells   230.2 um2      (before)
+    hold_groups: final total         5542 cells   352.2 um2      (before)
+    hold_groups: cts total          352 cells    27.9 um2       (after)
+    hold_groups: final total          451 cells    35.8 um2       (after)
+
 Causes and fixes
 ----------------
 
@@ -65,3 +72,7 @@ Sign-off hold at SS and FF                  +21.6 and +6.9 ps  +11.4 and +6.7 ps
 
 The scan shift check passed on the result (16 chains, 10,959 flops).
 Not checked here: the added scan wire against congestion (the router left no markers but the notch's), and more than one placement seed.
+
+.. image:: hold-1.png
+   :width: 400
+   :alt: Routed layout of the trial after the hold fixes

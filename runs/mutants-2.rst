@@ -51,3 +51,5 @@ enable counts and one-edge reset    30 of 30            20 of 20            none
 
 The bench's twelve runs take 2.9 s of simulation together.
 Not checked: the other 24 clock gates' openings, which are counted and printed but not compared, and the RTL bench from a start of all ones, where an RTL assertion of the source control fires before the reset has acted (the sign-off runs the RTL bench from zeros and its netlist runs without assertions).
+
+These runs simulate the RTL and the netlists of route-2 and route-4; they change no layout, whose pictures are in those records.

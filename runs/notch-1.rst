@@ -56,3 +56,10 @@ The LEF abstract had obstructed all layers over the whole square, notch included
 The project's own ``check-views``, which ``make signoff`` runs, closes the gap that the planted trial showed for the block's own wires: every M1 to M9 shape of the GDS's top cell must lie under the LEF's obstructions, and those must lie inside the L, and a pin moved into the notch failed it (``views-1.rst``).
 Not checked: the metal of via cells, which are instances in the GDS and not shapes of its top cell.
 The DRC deck draws 97 of 484 windows, which covered 141 of the 308 notch pins at its default seed.
+
+The inner corner, 105.0 to 109.4 um by 105.1 to 108.3 um, before (left: the markers in red at every pin end against the hatched obstruction) and with the obstruction moved 72 nm off the edges (right, rejected), M4 blue, M5 green, M6 violet, M7 orange, the outline black:
+
+The picture was drawn from the two routed DEFs with KLayout's Python module by a scratch script that is not kept.
+
+.. image:: notch-1.png
+   :alt: Inner corner of the L with the notch markers

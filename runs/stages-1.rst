@@ -41,6 +41,16 @@ rate add in s11        50                  2             4        1113.1  1146.1
 rate add in s11        50                  3             4        1118.0  1122.5   1209.9  91.9    +76.3        46,786
 =====================  ==================  ============  =======  ======  =======  ======  ======  ===========  ========
 
+The check's last lines, rate add in s11 with the 50 ps margin (seeds 1 to 3), then the frozen RTL with the margin (seeds 1 and 2):
+
+::
+
+    stage_arrival: PASS, spread 112.4 ps from s7 (1076.9) to s5 (1189.4), window 150 ps (15% of 1000 ps)
+    stage_arrival: PASS, spread 119.5 ps from s7 (1113.1) to s3 (1232.6), window 150 ps (15% of 1000 ps)
+    stage_arrival: PASS, spread 91.9 ps from s7 (1118.0) to s4 (1209.9), window 150 ps (15% of 1000 ps)
+    stage_arrival: FAIL, spread 189.4 ps from s11 (1086.3) to s4 (1275.7), window 150 ps (15% of 1000 ps)
+    stage_arrival: FAIL, spread 206.1 ps from s11 (1010.9) to s5 (1217.0), window 150 ps (15% of 1000 ps)
+
 Setup WNS is the flow's own final figure at SS, and ".." marks a figure that the trial did not record.
 
 The margin alone leaves the compare stage 190 to 210 ps behind, and the RTL change alone leaves the lane stages at the limit, so that the spread still follows the draw.
@@ -50,3 +60,7 @@ SLVT rose from 3.5% to 6.0 to 7.8% of the cells, against 32% allowed.
 With every low-Vt cell of a placement swapped to RVT, the sign-off's planted fault, the check on that placement (rate add in s11, no margin, seed 1 at 8 threads, estimated wires) failed with a spread of 309.4 ps, and passed at 125.0 ps without the fault.
 
 Not checked here: the sign-off's own extraction, which gave a spread 1.9 ps lower than the flow's views on route-2, and a whole sign-off, which the closing run records.
+
+.. image:: stages-1.png
+   :width: 400
+   :alt: Routed layout of the seed-1 trial with the rate add in s11 and the 50 ps margin

@@ -38,3 +38,9 @@ The check failed, as it must, on a copy with one setup value moved by 10 ps, on 
 
 Not compared: the models' clock-tree latency, minimum-period and pulse-width arcs, and a shift-mode model, which is not written.
 The reset arcs of route-2's models came from the old reset bypass and will differ in a layout with the instantiated bypass.
+
+The layout compared is that of route-2:
+
+.. image:: route-2.png
+   :width: 400
+   :alt: Routed layout of route-2
