@@ -47,6 +47,15 @@ if {[llength $bypass] != 4} {
 set_dont_touch $bypass
 puts "synth: [llength $bypass] reset bypass cells kept"
 
+# Keep the revision tie cells, the unconnected high ones too
+set ties [get_cells -hierarchical -quiet {u_bit*_low u_bit*_high}]
+if {[llength $ties] != 16} {
+    puts "synth: FAIL, found [llength $ties] of the 16 revision tie cells"
+    exit 1
+}
+set_dont_touch $ties
+puts "synth: [llength $ties] revision tie cells kept"
+
 synthesize -effort $synth_effort
 report_results
 report_results > [file join $synth_dir results.txt]
