@@ -17,6 +17,7 @@
   "rtl/umve_plane_gather.sv",
   "rtl/umve_reset_sync.sv",
   "rtl/umve_result_queue.sv",
+  "rtl/umve_revision.sv",
   "rtl/umve_row_rotate.sv",
   "rtl/umve_satd_lane.sv",
   "rtl/umve_source_array.sv",

@@ -94,3 +94,8 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - A CU of the ``shapes`` run has a costed candidate above 2**19: complementary samples in a bent 4x4 pattern and lambda 0xFFFF.
      - ``shapes``
+   * - No metal revision
+     - A fix made in the metal layers alone leaves the block as it was for software, because no register tells one metal revision from another. Release 1.0 also had no spare cells for such a fix.
+     - medium
+     - A read-only ``REVISION`` register at 0x18 gives the base revision (1) and the metal revision (0 in release 1.1). Each metal revision bit comes from a low and a high tie cell side by side, both kept through synthesis and every repair, so that a metal change flips the bit by moving one connection. This is the only change to the frozen RTL.
+     - ``apb``

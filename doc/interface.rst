@@ -200,11 +200,17 @@ Offset   Register           Access  Domain    Fields
 0x0C     ``CU_COUNT``       RO      core      results transferred since the core reset
 0x10     ``INVALID_COUNT``  RO      core      candidates not costed (outside the window or in a misframed CU)
 0x14     ``DEC_COUNT``      RO      core      decisions accepted since the core reset
+0x18     ``REVISION``       RO      APB       bits 7:0 metal revision, bits 15:8 base revision, bits 31:16 zero
 =======  =================  ======  ========  =============================================================
 
 Other addresses read as zero and ignore writes, without an error.
 Writes to read-only registers are ignored.
 The error flags are sticky; an event on the same edge as a write that clears its flag leaves the flag set.
+
+``REVISION`` reads 0x0000_0100 in release 1.1: base revision 1, metal revision 0.
+The base revision changes with a new set of base masks, and the metal revision counts the changes made in the metal layers alone since then.
+Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
+``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
 
 The counters are 32 bits and wrap.
 They are copied from the core domain under a handshake, and a read returns a value that is no older than 20 ``pclk`` cycles.

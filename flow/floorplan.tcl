@@ -28,6 +28,18 @@ if {$bypass != 4} {
     error "floorplan: expected 4 reset bypass cells, found $bypass"
 }
 
+# Keep the revision tie cells, so that each bit can be flipped in metal
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_revision\.u_bit[0-7]_(low|high)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr ties
+    }
+}
+if {$ties != 16} {
+    error "floorplan: expected 16 revision tie cells, found $ties"
+}
+
 # Measure cells and macros
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

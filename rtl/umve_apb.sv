@@ -32,6 +32,8 @@ module umve_apb (
   localparam logic [5:0] CU_COUNT = 6'h03;
   localparam logic [5:0] INVALID_COUNT = 6'h04;
   localparam logic [5:0] DEC_COUNT = 6'h05;
+  localparam logic [5:0] REVISION = 6'h06;
+  localparam logic [7:0] BASE_REVISION = 8'd1;
 
   // Register the core status levels before they cross
   logic core_reset_flag;
@@ -171,6 +173,13 @@ module umve_apb (
     end
   end
 
+  // Take the metal revision from its tie cells
+  logic [7:0] metal_revision;
+
+  umve_revision u_revision (
+    .metal_revision (metal_revision)
+  );
+
   // Decode the access
   logic [5:0]  word;
   logic        setup_end;
@@ -192,6 +201,7 @@ module umve_apb (
       CU_COUNT: read_value = counter_copy[31:0];
       INVALID_COUNT: read_value = counter_copy[63:32];
       DEC_COUNT: read_value = counter_copy[95:64];
+      REVISION: read_value = {16'd0, BASE_REVISION, metal_revision};
       default: read_value = '0;
     endcase
   end

@@ -37,6 +37,8 @@ module umve_tb;
   localparam logic [7:0] ADDR_CU_COUNT = 8'h0C;
   localparam logic [7:0] ADDR_INVALID_COUNT = 8'h10;
   localparam logic [7:0] ADDR_DEC_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_REVISION = 8'h18;
+  localparam logic [31:0] REVISION = 32'h0000_0100;
 
   // Ports
   logic clk = 1'b0;
@@ -1160,6 +1162,10 @@ module umve_tb;
           fail($sformatf("%s read %0d after the core reset, expected at most %0d", name, data, high));
         end
       end
+      6'h06: begin
+        if (error || data !== REVISION)
+          fail($sformatf("REVISION read %h slverr %b, expected %h", data, error, REVISION));
+      end
       default: begin
         if (error || data != '0) fail($sformatf("read of %h gave %h slverr %b", address, data, error));
       end
@@ -1532,6 +1538,8 @@ module umve_tb;
     apb_write_register(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_write_register(ADDR_ERROR, 32'hFFFF_FFFF);
     apb_write_register(ADDR_CU_COUNT, 32'hFFFF_FFFF);
+    apb_write_register(ADDR_REVISION, 32'hFFFF_FFFF);
+    apb_read(ADDR_REVISION, data);
     apb_write_register(8'h40, 32'hFFFF_FFFF);
     apb_read(ADDR_STATUS, data);
     apb_read(8'h40, data);
@@ -1576,6 +1584,8 @@ module umve_tb;
         apb_read(ADDR_INVALID_COUNT, data);
         apb_read(ADDR_DEC_COUNT, data);
         apb_read(ADDR_STATUS, data);
+        apb_read(ADDR_REVISION, data);
+        if (rst_n) fail("REVISION read after the core reset ended");
         apb_read(ADDR_CTRL, data);
         apb_write_register(ADDR_DEC_COUNT, 32'h5);
         apb_read(ADDR_DEC_COUNT, data);
