@@ -323,6 +323,7 @@ detailed_placement
 # Time the tree with port budgets that follow it
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+tighten_lane_stages
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -228,13 +228,13 @@ proc clear_around {names reach} {
 }
 
 # Repair, place and route in rounds while anything is open
-remove_fillers
+remove_filler_cells
 lassign [snapshot] routed_masters
 set items $before
 set rerouted {}
 for {set round 1} {$round <= $eco_rounds && [open_count $items]} {incr round} {
     if {$round > 1} {
-        remove_fillers
+        remove_filler_cells
     }
     lassign [snapshot] masters places pins
 
@@ -357,7 +357,7 @@ set changes [open [file join $stage_dir changes.txt] w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master]} {
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
         continue
     }
     if {![dict exists $routed_masters $name]} {

@@ -15,6 +15,7 @@ foreach lib $liberty_files {
 }
 read_db [file join $flow_dir floorplan ${top}_scan.odb]
 read_sdc $::env(SDC_FILE)
+tighten_lane_stages
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -28,6 +29,81 @@ set test_nets [list [[$block findBTerm scan_en] getNet] [[$block findBTerm scan_
 set_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 unset_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
+
+# Add the spare cells in clusters
+# Each group's clusters sit at the centres of its cells, split in halves across their longer side as
+# many times as the group has clusters. Gates and ties are kept, with inputs tied low and outputs open.
+# The flops stay free for the clock tree builder; they take the shift enable here and join the chains.
+proc spread {points count} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    if {$count <= 1} {
+        return [list [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $points]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
+    concat [spread [lrange $sorted 0 $cut-1] $first] [spread [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+set spare_cluster 0
+set spare_cells 0
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+foreach {group pattern count clock} $spare_groups {
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    if {[llength $points] < $count} {
+        error "spares: group $group has [llength $points] cells for $count clusters"
+    }
+    set clock_net [[$block findBTerm $clock] getNet]
+    foreach centre [spread $points $count] {
+        set prefix [format "spare_%02d" $spare_cluster]
+        set masters [concat [list $spare_tie] [lmap gate $spare_gates {format "%s_ASAP7_75t_R" $gate}] [list $spare_flop]]
+        set width 0
+        foreach master $masters {
+            incr width [[$db findMaster $master] getWidth]
+        }
+        set x [expr {int([lindex $centre 0] * $dbu) - $width / 2}]
+        set y [expr {int([lindex $centre 1] * $dbu)}]
+        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set index 0
+        foreach master $masters {
+            set cell [$db findMaster $master]
+            set kind [string tolower [lindex [split $master x] 0]]
+            set inst [odb::dbInst_create $block $cell ${prefix}_${index}_$kind]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [$cell getWidth]
+            if {$master eq $spare_tie} {
+                [$inst findITerm L] connect $tie_net
+                $inst setDoNotTouch 1
+            } elseif {$master eq $spare_flop} {
+                [$inst findITerm D] connect $tie_net
+                [$inst findITerm SE] connect $scan_enable_net
+                [$inst findITerm CLK] connect $clock_net
+            } else {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $tie_net
+                    }
+                }
+                $inst setDoNotTouch 1
+            }
+            incr index
+            incr spare_cells
+        }
+        $tie_net setDoNotTouch 1
+        incr spare_cluster
+    }
+    puts "spares: $count clusters among the $group cells, flops on $clock"
+}
+puts "spares: $spare_cells cells in $spare_cluster clusters"
 
 # Sort the scan flops by clock
 # The clock pin is traced back through clock gates and buffers to its port.
@@ -303,6 +379,30 @@ detailed_placement
 optimize_mirroring
 check_placement
 global_connect
+
+# Set each revision bit's high tie beside its low one
+# Placement takes the unconnected high ties anywhere, while a change in metal alone needs the pair close.
+# They move once the rest is legal, so that the other cells keep their places.
+for {set bit 0} {$bit < 8} {incr bit} {
+    set low [$block findInst u_apb.u_revision.u_bit${bit}_low]
+    set high [$block findInst u_apb.u_revision.u_bit${bit}_high]
+    if {$low eq "NULL" || $high eq "NULL"} {
+        error "place: revision bit $bit lacks a tie cell"
+    }
+    lassign [$low getLocation] x y
+    $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+}
+detailed_placement
+check_placement
+
+# Report how far each revision bit's ties stand apart
+set tie_gap 0.0
+for {set bit 0} {$bit < 8} {incr bit} {
+    lassign [[$block findInst u_apb.u_revision.u_bit${bit}_low] getLocation] low_x low_y
+    lassign [[$block findInst u_apb.u_revision.u_bit${bit}_high] getLocation] high_x high_y
+    set tie_gap [expr {max($tie_gap, double(abs($high_x - $low_x) + abs($high_y - $low_y)) / $dbu)}]
+}
+puts [format "place: revision ties at most %.2f um apart" $tie_gap]
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement

@@ -20,22 +20,22 @@ proc report_corners {stage} {
     }
 }
 
-# Print the count and area of the cells, leaving out macros, taps and fillers
+# Print the count and area of the cells, leaving out macros, taps, decap and fillers
 proc report_cells {stage} {
-    global filler_masters tap_master
+    global filler_masters decap_masters tap_master
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set cells 0
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getName] in $filler_masters || [$master getName] eq $tap_master} {
+        if {[$master isBlock] || [$master getName] in [concat $filler_masters $decap_masters] || [$master getName] eq $tap_master} {
             continue
         }
         incr cells
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    puts [format "%s: %d cells, %.1f um2 without macros, taps and fillers" $stage $cells $area]
+    puts [format "%s: %d cells, %.1f um2 without macros, taps, decap and fillers" $stage $cells $area]
 }
 
 # Tell whether a router marker lies between a pin and the die's notch

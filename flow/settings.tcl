@@ -118,6 +118,20 @@ set scan_trunk_buffer BUFx12f_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
 
+# Spare cells
+# About 1% of the cells, in clusters of a tie cell, eight gates and a scan flop, placed after global
+# placement. Fixes are likeliest in control, so the control units hold 22 clusters and the APB 2 with
+# pclk flops, and the lanes, column alignment, source array and gather buffer 16 among them. Two
+# inverters and the AO22 make a 2:1 mux, which the kit lacks.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_gates {INVx2 INVx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_groups {
+    control {^(u_issue|u_cand_gen|u_history|u_datapath\.u_accumulate|u_desc_queue|u_result_queue|u_counters|u_source_ctrl)\.} 22 clk
+    apb {^u_apb\.} 2 pclk
+    datapath {^(u_datapath\.(lane_block|pair|u_source_array)|u_plane_gather)} 16 clk
+}
+
 # Clock tree
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 and M6 at 12 to 19.
 # Skew is bounded, or the tree builder spends it on setup and the port budgets drift from the mean.
@@ -136,6 +150,28 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_R
 # clock's limit, up to 190 ps after the lighter accumulation and compare stages. With 50 ps the stage
 # spread came to 92 to 120 ps over three placement seeds, against 150 allowed.
 set setup_margin 50
+
+# The lane stages' registers are repaired against a larger setup uncertainty than the SDC's 30 ps, so that
+# they end closer to the lighter accumulation and compare stages. A wider margin for every path did not
+# serve: with the spare cells in, the spread went 168.6, 177.6, 130.4 and 152.6 ps at margins of 50, 75,
+# 100 and 125 ps, against 91.0 and 77.9 ps with 70 and 90 ps on the lanes alone (runs/stages-2.rst). The
+# sign-off times them with the SDC's.
+set lane_stage_pattern {^u_datapath\.lane_block\[\d\]\.u_satd_lane\.s[2-6]_}
+set lane_setup_uncertainty 70
+proc tighten_lane_stages {} {
+    global lane_stage_pattern lane_setup_uncertainty
+    set pins {}
+    foreach register [all_registers -cells] {
+        if {[regexp $lane_stage_pattern [get_full_name $register]]} {
+            lappend pins [get_pins [get_full_name $register]/CLK]
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "settings: no lane stage registers match $lane_stage_pattern"
+    }
+    set_clock_uncertainty -setup $lane_setup_uncertainty $pins
+    puts "settings: [llength $pins] lane stage registers repaired at $lane_setup_uncertainty ps of setup uncertainty"
+}
 
 # Hold repair pads no end that meets the margin, so the margin alone covers the gap between the flow's
 # timing and sign-off's. Padding narrow ends as well had put 495 delay cells at global route on ends that
@@ -160,11 +196,39 @@ set hold_delay_cells {HB*_ASAP7_75t_*}
 # The router's passes are bounded by count rather than time, so that a run repeats.
 set detail_route_iterations 12
 
+# Decap cells go into the free rows of the tiles whose cells draw the most power, before detailed routing
+# so that the router sees them. A tile is square, decap_tile um a side, and takes decap when its cells'
+# power per um2 of row is at least decap_density_share of the block's. Each gap keeps decap_reserve
+# sites free at its end, for the cells that the ECO stage adds or sizes up. Widths are in sites.
+set decap_tile 8.64
+set decap_density_share 1.0
+set decap_reserve 4
+
+# The tiles of the clock tree's first levels from each port take decap as well, whatever their cells draw.
+set decap_clock_levels 4
+set decap_sizes {DECAPx10 22 DECAPx6 14 DECAPx4 10 DECAPx2 6 DECAPx1 4}
+set decap_masters {}
+foreach tag {R L SL} {
+    foreach {size width} $decap_sizes {
+        lappend decap_masters ${size}_ASAP7_75t_$tag
+    }
+}
+
 # Filler cells alone fill the rows after routing, since decap cells can break spacing to its wires. Each
 # flavor needs its own, as a filler must carry the implant of the cells beside it.
 set filler_masters {}
 foreach tag {R L SL} {
     lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# Remove the fillers alone, since remove_fillers takes the decap cells too
+proc remove_filler_cells {} {
+    global filler_masters
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $filler_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
 }
 
 # ECO

@@ -47,6 +47,17 @@ FLOW_KINDS = [
     ("remapped logic", r"remap\d+$"),
 ]
 
+# Spare cells are marked by a ring round each cluster, and decap cells are drawn beneath the units
+SPARE_PATTERN = r"spare_(\d+)_"
+SPARE_LABEL = "Spare cell cluster"
+SPARE_COLOUR = (255, 255, 255)
+SPARE_RING_UM = 2.5
+DECAP_PATTERN = r"DECAP"
+DECAP_LABEL = "Decap cells"
+DECAP_COLOUR = (70, 110, 112)
+DECAP_BRIGHT = (255, 140, 26)
+PHYSICAL_LOGIC = "#6e7b8b"
+
 MACRO_LABELS = [(r"u_bank(\d+)\.", "bank {0}"), (r"u_source_ram\.", "source")]
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 
@@ -156,6 +167,8 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files giving the cell sizes")
     parser.add_argument("--width", type=int, default=520, help="picture width in pixels")
+    parser.add_argument("--physical", action="store_true",
+                        help="draw every unit in grey, so that the decap cells and spare clusters stand out")
     args = parser.parse_args()
 
     # Read the cells and the design
@@ -171,11 +184,16 @@ def main():
     macros = []
     unknown = {}
     unplaced = 0
+    spare_clusters = {}
+    spare_count = 0
+    decap_region = db.Region()
+    decap_count = 0
     for name, master, x, y, orient in components:
         if master not in masters or masters[master]["size"] is None:
             sys.exit(f"unit_picture: no LEF size for {master} ({name})")
         cell = masters[master]
-        if cell["class"] in SKIPPED_CLASSES:
+        is_decap = re.match(DECAP_PATTERN, master) is not None
+        if cell["class"] in SKIPPED_CLASSES and not is_decap:
             continue
         if x is None:
             unplaced += 1
@@ -186,6 +204,15 @@ def main():
         box = db.Box(x, y, x + width, y + height)
         if cell["class"].startswith("BLOCK"):
             macros.append((name, box))
+            continue
+        if is_decap:
+            decap_region.insert(box)
+            decap_count += 1
+            continue
+        spare = re.match(SPARE_PATTERN, name)
+        if spare:
+            spare_clusters[spare.group(1)] = spare_clusters.get(spare.group(1), db.Box()) + box
+            spare_count += 1
             continue
         unit = classify(name)
         if unit is not None:
@@ -217,17 +244,29 @@ def main():
     flow_area = flow_region.area() / units / units
     print(f"unit_picture: {FLOW_LABEL:23s} {sum(flow_counts.values()):6d} cells {flow_area:9.1f} um2")
     print(f"unit_picture: {len(macros)} macros")
+    if spare_count:
+        print(f"unit_picture: {spare_count} spare cells in {len(spare_clusters)} clusters")
+    if decap_count:
+        print(f"unit_picture: {decap_count} decap cells, {decap_region.area() / units / units:.1f} um2")
 
     # Lay out the legend, with the lanes on one line
     entries = []
-    for label, hex_colour, _, tag in UNITS:
+    if args.physical:
+        regions = [sum(regions, db.Region()) + flow_region]
+        flow_region = db.Region()
+    for label, hex_colour, _, tag in ([("Logic cells", PHYSICAL_LOGIC, None, None)] if args.physical else UNITS):
         if tag is None:
             entries.append((label, [colour(hex_colour)]))
         elif entries and entries[-1][0] == LANE_LEGEND:
             entries[-1][1].append(colour(hex_colour))
         else:
             entries.append((LANE_LEGEND, [colour(hex_colour)]))
-    entries.append((FLOW_LABEL, [colour(FLOW_COLOUR)]))
+    if not args.physical:
+        entries.append((FLOW_LABEL, [colour(FLOW_COLOUR)]))
+    if decap_count:
+        entries.append((DECAP_LABEL, [DECAP_BRIGHT if args.physical else DECAP_COLOUR]))
+    if spare_count:
+        entries.append((SPARE_LABEL, [SPARE_COLOUR]))
     entries.append(("SRAM macro", [MACRO_FILL]))
     glyph_width = max(text_region(label, 0, 0, 900).bbox().width() for label, _ in entries) / 100.0
     legend_width = int(6 * max(len(swatches) for _, swatches in entries) + 4 + glyph_width) + 24
@@ -266,12 +305,16 @@ def main():
     image = numpy.empty((rows, columns, 3))
     image[:] = PAGE
     paint(image, db.Region(outline), CORE)
+    paint(image, decap_region, DECAP_COLOUR)
 
     # Paint each pixel in the mean colour of its cells, at full strength from half cover
     weight = numpy.zeros((rows, columns))
     blend = numpy.zeros((rows, columns, 3))
-    for region, rgb in [(region, colour(hex_colour)) for region, (_, hex_colour, _, _) in zip(regions, UNITS)] + \
-            [(flow_region, colour(FLOW_COLOUR))]:
+    unit_colours = [PHYSICAL_LOGIC] if args.physical else [hex_colour for _, hex_colour, _, _ in UNITS]
+    layers = [(region, colour(hex_colour)) for region, hex_colour in zip(regions, unit_colours)]
+    if args.physical:
+        layers.append((decap_region, DECAP_BRIGHT))
+    for region, rgb in layers + [(flow_region, colour(FLOW_COLOUR))]:
         share = cover(region)
         weight += share
         blend += share[..., None] * numpy.array(rgb, dtype=float)
@@ -280,8 +323,15 @@ def main():
     strength = numpy.clip(2.0 * weight, 0.0, 1.0)[..., None]
     image[:] = image * (1.0 - strength) + blend * strength
 
+    # Ring each spare cluster
+    ring = int(SPARE_RING_UM * units)
+    for box in spare_clusters.values():
+        outer = box.enlarged(ring, ring)
+        paint(image, db.Region(outer) - db.Region(outer.enlarged(-max(pixel, ring // 3), -max(pixel, ring // 3))), SPARE_COLOUR)
+        paint(image, db.Region(box), SPARE_COLOUR)
+
     # Number the lanes at the middle of their cells
-    for region, (_, hex_colour, _, tag) in zip(regions, UNITS):
+    for region, (_, hex_colour, _, tag) in zip(regions, [] if args.physical else UNITS):
         if tag is None:
             continue
         x, y = middle(region)
@@ -314,7 +364,9 @@ def main():
     for row, (label, swatches) in enumerate(entries):
         y = top - (row + 1) * 16 * pixel
         if len(swatches) == 1:
-            paint(image, db.Region(db.Box(left, y, left + 10 * pixel, y + 10 * pixel)), swatches[0])
+            swatch = db.Box(left, y, left + 10 * pixel, y + 10 * pixel)
+            paint(image, db.Region(swatch.enlarged(pixel, pixel)), INK)
+            paint(image, db.Region(swatch), swatches[0])
             offset = 14 * pixel
         else:
             for index, rgb in enumerate(swatches):

@@ -16,7 +16,7 @@ if {![info exists ::env(DESIGN_FILE)] || ![file exists $::env(DESIGN_FILE)]} {
 }
 read_def $::env(DESIGN_FILE)
 
-# Write it without the taps and fillers, which have no function
+# Write it without the taps, decap and fillers, which have no function
 file mkdir [file dirname $::env(NETLIST_FILE)]
-write_verilog -remove_cells [list $tap_master {*}$filler_masters] $::env(NETLIST_FILE)
+write_verilog -remove_cells [list $tap_master {*}$decap_masters {*}$filler_masters] $::env(NETLIST_FILE)
 puts "netlist: $::env(NETLIST_FILE) from $::env(DESIGN_FILE)"
