@@ -22,7 +22,8 @@ if {$view eq "layout"} {
         read_liberty -corner ff $lib
     }
 } else {
-    foreach lib [dict get [dict create ss $liberty_files ff $fast_liberty_files] $view] {
+    set corner [string range $view end-1 end]
+    foreach lib [dict get [dict create ss $liberty_files ff $fast_liberty_files] $corner] {
         read_liberty $lib
     }
 }
@@ -30,8 +31,18 @@ read_db [file join $flow_dir final $top.odb]
 set ::clock_tree_built 1
 
 if {$view eq "layout"} {
-    # Write the netlist without fillers and taps
-    write_verilog -remove_cells [concat $filler_masters $tap_master] [file join $views_dir $top.v]
+    # Write the netlist without fillers, taps and decap cells
+    # None of these has a Liberty view, so a top that reads the netlist with the libraries alone would
+    # stop at them.
+    set physical_masters [concat $filler_masters $tap_master]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match DECAP* [$master getName]]} {
+                lappend physical_masters [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_masters [file join $views_dir $top.v]
     puts "views: [file join $views_dir $top.v]"
 
     # Extract the routed wires
@@ -65,33 +76,36 @@ if {$view eq "layout"} {
         puts "views: $view_sdc"
     }
 
-    # Derive the constraints of the timing models from the functional mode
+    # Derive the constraints of the timing models from the functional and shift modes
     # A model leaves out exceptions that use -through or -to, gives a max delay from a port as a plain check
     # against the clock, and drops the checks that a false path from a port cuts, such as the hold of rst_n,
     # preset_n and scan_in. Every exception at the ports is therefore left out, for the top to set itself.
     # set_driving_cell goes too, since the model would count the clock port's driver into every arc (about
     # 25 ps), which the top then reads as hold margin that it does not have.
-    set channel [open $::env(SDC_FILE)]
-    set text [string map [list "\\\n" " "] [read $channel]]
-    close $channel
-    set kept [list "# Functional constraints of $top for its timing models, without driving cells or exceptions at the ports"]
-    foreach line [split $text "\n"] {
-        if {![regexp {^\s*([^#\s]\S*)} $line -> command]} {
-            continue
+    foreach {mode_sdc model_name title} [list $::env(SDC_FILE) ${top}_model.sdc Functional \
+                                             $::env(SHIFT_SDC_FILE) ${top}_shift_model.sdc "Scan shift"] {
+        set channel [open $mode_sdc]
+        set text [string map [list "\\\n" " "] [read $channel]]
+        close $channel
+        set kept [list "# $title constraints of $top for its timing models, without driving cells or exceptions at the ports"]
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s*([^#\s]\S*)} $line -> command]} {
+                continue
+            }
+            if {$command eq "set_driving_cell"} {
+                continue
+            }
+            if {$command in {set_false_path set_max_delay set_min_delay set_multicycle_path} && [regexp {get_ports|all_inputs|all_outputs} $line]} {
+                continue
+            }
+            lappend kept $line
         }
-        if {$command eq "set_driving_cell"} {
-            continue
-        }
-        if {$command in {set_false_path set_max_delay set_min_delay set_multicycle_path} && [regexp {get_ports|all_inputs|all_outputs} $line]} {
-            continue
-        }
-        lappend kept $line
+        set model_sdc [file join $views_dir $model_name]
+        set channel [open $model_sdc w]
+        puts $channel [join $kept "\n"]
+        close $channel
+        puts "views: $model_sdc"
     }
-    set model_sdc [file join $views_dir ${top}_model.sdc]
-    set channel [open $model_sdc w]
-    puts $channel [join $kept "\n"]
-    close $channel
-    puts "views: $model_sdc"
 
     # Write the abstract
     set lef_file [file join $views_dir $top.lef]
@@ -144,10 +158,13 @@ if {$view eq "layout"} {
     close $channel
     puts "views: $lef_file, [expr {[llength $layers] / 2}] layers obstructed over [llength $slabs] slabs of the outline"
 } else {
-    # Read the model's constraints and this corner's parasitics
-    read_sdc [file join $views_dir ${top}_model.sdc]
+    # Read the mode's model constraints and this corner's parasitics
+    # The shift models keep the functional models' cell name, so that a top links the same instance to the
+    # library of the mode that it times.
+    set model_sdc [expr {[string match shift_* $view] ? "${top}_shift_model.sdc" : "${top}_model.sdc"}]
+    read_sdc [file join $views_dir $model_sdc]
     set_propagated_clock [all_clocks]
-    read_spef [file join $views_dir ${top}_$view.spef]
+    read_spef [file join $views_dir ${top}_$corner.spef]
 
     # Write the model
     write_timing_model -library_name ${top}_$view [file join $views_dir ${top}_$view.lib]

@@ -25,9 +25,10 @@ def parse_arguments():
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--gds", required=True, help="layout of the block")
     parser.add_argument("--tech", required=True, help="KLayout technology file, for the GDS layer map")
-    parser.add_argument("--timing", nargs=3, action="append", default=[], metavar=("CORNER", "LIBERTY", "TABLE"),
-                        help="a corner's timing model and the block's boundary timing from compare_views.tcl")
-    parser.add_argument("--sdc", required=True, help="constraints of the models, for their cell delay derates")
+    parser.add_argument("--timing", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "LIBERTY", "TABLE"),
+                        help="a mode's timing model at one corner and the block's boundary timing from compare_views.tcl")
+    parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "SDC"),
+                        help="constraints of a mode's models, for their cell delay derates")
     parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--tighter-bound", type=float, required=True,
                         help="largest difference allowed where the model asks more of the top than the block needs, in ps")
@@ -229,19 +230,19 @@ def group_of(port):
     return None
 
 
-def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound, failures):
+def compare_timing(view, model_path, table_path, derates, bound, tighter_bound, failures):
     try:
         cell_name, arcs, loads = read_model(model_path)
         figures, clocks = read_block_timing(table_path)
     except (OSError, ValueError, KeyError, IndexError) as error:
-        failures.add(f"{corner}: cannot read the model or the block's timing ({error})")
+        failures.add(f"{view}: cannot read the model or the block's timing ({error})")
         return
-    print(f"compare_views: {corner}, model {model_path} ({len(arcs)} arcs of {cell_name}), block {table_path} ({len(figures)} figures)")
+    print(f"compare_views: {view}, model {model_path} ({len(arcs)} arcs of {cell_name}), block {table_path} ({len(figures)} figures)")
 
     for key in sorted(set(figures) - set(arcs)):
-        failures.add(f"{corner}: the model has no arc for the block's {' '.join(key)}", f"{corner} missing")
+        failures.add(f"{view}: the model has no arc for the block's {' '.join(key)}", f"{view} missing")
     for key in sorted(set(arcs) - set(figures)):
-        failures.add(f"{corner}: the block has no path for the model's {' '.join(key)}", f"{corner} extra")
+        failures.add(f"{view}: the block has no path for the model's {' '.join(key)}", f"{view} extra")
 
     # Evaluate each arc as a timer reads it where the block was timed: at the clock's and the port's slews,
     # and at the port's load plus the model's own output pin, which stands for the block's wire to it
@@ -255,7 +256,7 @@ def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound
         conditions = {"total_output_net_capacitance": load}
         if kind == "input":
             if related not in clocks:
-                failures.add(f"{corner}: {pin} is checked against {related}, which the block does not clock")
+                failures.add(f"{view}: {pin} is checked against {related}, which the block does not clock")
                 continue
             conditions["related_pin_transition"] = clocks[related]["slew"]
             conditions["constrained_pin_transition"] = slew
@@ -265,13 +266,13 @@ def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound
             values = [table.value(conditions) for table in arcs[key]]
             model = min(values) if side == "early" else max(values)
         except (KeyError, IndexError, ZeroDivisionError) as error:
-            failures.add(f"{corner}: cannot evaluate {' '.join(key)} ({error})")
+            failures.add(f"{view}: cannot evaluate {' '.join(key)} ({error})")
             continue
         if kind != "input":
             model *= derates[side]
         group = group_of(pin)
         if group is None:
-            failures.add(f"{corner}: {pin} belongs to no port group")
+            failures.add(f"{view}: {pin} belongs to no port group")
             continue
         rows.setdefault(group, []).append((key, model, block))
 
@@ -279,13 +280,13 @@ def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound
     columns = [("setup", "input", "setup", max), ("hold", "input", "hold", max),
                ("out late", "output", "late", max), ("out early", "output", "early", min),
                ("through late", "through", "late", max), ("through early", "through", "early", min)]
-    print(f"compare_views: {corner}, model / block in ps, worst of each group")
+    print(f"compare_views: {view}, model / block in ps, worst of each group")
     header = f"  {'group':7} {'arcs':>5}" + "".join(f"  {title:>17}" for title, _, _, _ in columns) + "  largest difference"
     print(header)
     for group, _ in GROUPS:
         entries = rows.get(group, [])
         if not entries:
-            failures.add(f"{corner}: no arcs in group {group}")
+            failures.add(f"{view}: no arcs in group {group}")
             continue
         line = f"  {group:7} {len(entries):5}"
         for _, kind, side, choose in columns:
@@ -302,13 +303,13 @@ def compare_timing(corner, model_path, table_path, derates, bound, tighter_bound
         for key, model, block in entries:
             looser = model - block if key[4] == "early" else block - model
             if looser > bound:
-                failures.add(f"{corner}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
-                             f"{looser:.2f} ps looser", f"{corner} difference")
+                failures.add(f"{view}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
+                             f"{looser:.2f} ps looser", f"{view} difference")
             elif -looser > tighter_bound:
-                failures.add(f"{corner}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
-                             f"{-looser:.2f} ps tighter", f"{corner} difference")
+                failures.add(f"{view}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
+                             f"{-looser:.2f} ps tighter", f"{view} difference")
             elif -looser > bound:
-                print(f"compare_views: note, {corner}: {' '.join(key)} is {model:.2f} ps in the model and "
+                print(f"compare_views: note, {view}: {' '.join(key)} is {model:.2f} ps in the model and "
                       f"{block:.2f} ps in the block, {-looser:.2f} ps tighter for the top")
 
 
@@ -503,16 +504,23 @@ def main():
     arguments = parse_arguments()
     failures = Failures()
     if not arguments.timing:
-        failures.add("no corner to compare")
-    try:
-        derates = read_derates(arguments.sdc)
-    except (OSError, ValueError, StopIteration) as error:
-        failures.add(f"cannot read the derates of {arguments.sdc} ({error})")
-        derates = {"early": 1.0, "late": 1.0}
-    print(f"compare_views: delay arcs of the models derated by {derates['early']} early and {derates['late']} late, "
-          f"as the top derates any cell; their checks carry the block's own derates")
-    for corner, model, table in arguments.timing:
-        compare_timing(corner, model, table, derates, arguments.bound, arguments.tighter_bound, failures)
+        failures.add("no model to compare")
+    derates = {}
+    for mode, path in arguments.sdc:
+        try:
+            derates[mode] = read_derates(path)
+        except (OSError, ValueError, StopIteration) as error:
+            failures.add(f"cannot read the derates of {path} ({error})")
+            continue
+        print(f"compare_views: {mode} delay arcs of the models derated by {derates[mode]['early']} early and "
+              f"{derates[mode]['late']} late, as the top derates any cell; their checks carry the block's own derates")
+    for mode, corner, model, table in arguments.timing:
+        if mode not in derates:
+            failures.add(f"{mode} {corner}: no constraints of the mode's models to take the derates from")
+            continue
+        compare_timing(f"{mode} {corner}", model, table, derates[mode], arguments.bound, arguments.tighter_bound, failures)
+    for mode in sorted(set(derates) - {mode for mode, _, _, _ in arguments.timing}):
+        failures.add(f"{mode}: constraints given but no model to compare")
     try:
         compare_layout(arguments.lef, arguments.gds, arguments.tech, failures)
     except (OSError, RuntimeError, ValueError) as error:
@@ -521,7 +529,7 @@ def main():
         print(f"compare_views: FAIL, {failures.count} differences or unread items, bound {arguments.bound} ps")
         sys.exit(1)
     print(f"compare_views: PASS, models within {arguments.bound} ps of the block, or at most {arguments.tighter_bound} ps tighter, at "
-          f"{' and '.join(corner for corner, _, _ in arguments.timing)}, LEF outline and pins equal to the GDS's")
+          f"{', '.join(f'{mode} {corner}' for mode, corner, _, _ in arguments.timing)}, LEF outline and pins equal to the GDS's")
 
 
 if __name__ == "__main__":

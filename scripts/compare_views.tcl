@@ -4,9 +4,10 @@ source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set table_file $::env(COMPARE_TABLE)
+set model_sdc $::env(MODEL_SDC)
 
-# Read the netlist and parasitics of the views with this corner's libraries
-foreach file [list $top.v ${top}_$corner.spef ${top}_model.sdc] {
+# Read the netlist and parasitics of the views with this corner's libraries and the mode's model constraints
+foreach file [list $top.v ${top}_$corner.spef $model_sdc] {
     if {![file exists [file join $views_dir $file]]} {
         puts "compare_views: FAIL, no $file in $views_dir"
         exit 1
@@ -22,33 +23,38 @@ foreach lib [dict get [dict create ss $liberty_files ff $fast_liberty_files] $co
 read_verilog [file join $views_dir $top.v]
 link_design $top
 set ::clock_tree_built 1
-read_sdc [file join $views_dir ${top}_model.sdc]
+read_sdc [file join $views_dir $model_sdc]
 set_propagated_clock [all_clocks]
 read_spef [file join $views_dir ${top}_$corner.spef]
-puts "compare_views: $corner, [file join $views_dir $top.v] with ${top}_model.sdc and ${top}_$corner.spef"
+puts "compare_views: $corner, [file join $views_dir $top.v] with $model_sdc and ${top}_$corner.spef"
 
 # Leave the uncertainty to the top, as the models do
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
 # Launch every input that has no clock on each clock, so that all its paths are timed
-# The models give each input a check against every clock that it reaches, whatever its input delay.
+# The models give each input a check against every clock that it reaches, whatever its input delay. The
+# ports are gathered before any delay is set, since each new delay makes the next query time the block again.
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
 set data_inputs {}
+set unclocked {}
 foreach port [all_inputs] {
     if {[get_full_name $port] in $clock_ports} {
         continue
     }
     lappend data_inputs $port
-    if {[llength [get_property $port clock_domains]]} {
-        continue
+    if {![llength [get_property $port clock_domains]]} {
+        lappend unclocked $port
     }
+}
+if {[llength $unclocked]} {
     set add {}
     foreach clock [all_clocks] {
-        set_input_delay 0 -clock $clock {*}$add $port
+        set_input_delay 0 -clock $clock {*}$add $unclocked
         set add -add_delay
     }
 }
+puts "compare_views: [llength $data_inputs] data inputs, [llength $unclocked] of them launched on every clock"
 
 # List the clocks with their slews at the ports
 set lines {}
@@ -159,7 +165,7 @@ foreach port [all_outputs] {
 # Write the table
 file mkdir [file dirname $table_file]
 set channel [open $table_file w]
-puts $channel "# Boundary timing of [file join $views_dir $top.v] at $corner, in ps, without clock uncertainty"
+puts $channel "# Boundary timing of [file join $views_dir $top.v] with $model_sdc at $corner, in ps, without clock uncertainty"
 puts $channel [join $lines "\n"]
 close $channel
 puts "compare_views: [llength $lines] lines in $table_file"
