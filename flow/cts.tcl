@@ -317,6 +317,44 @@ foreach sram $srams {
     puts [format "cts: %s clocked from %s, near %s, with %.1f ps of hold at its inputs" [$inst getName] [$feed getName] \
         [$leaf getName] [input_hold $inst]]
 }
+# Hang each clock gate's test enable on the nearest first-level buffer of the scan_en tree
+# The tree builder moves clock gates to their registers, far from where placement had them when the
+# scan_en tree was built: a gather row gate's SE net spanned 150 um, and the sign-off read 342 ps of slew there.
+set enable_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_tree_0_\d+$} [$inst getName]]} {
+        lappend enable_buffers [list $inst {*}[$inst getLocation]]
+    }
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach entry $enable_buffers {
+        lassign $entry buffer buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    set net [[$nearest findITerm Y] getNet]
+    if {$net ne [$enable getNet] && [llength [[$enable getNet] getITerms]] > 2} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $enable disconnect
+        $enable connect $net
+        $inst setDoNotTouch $kept
+        incr moved_enables
+    }
+}
+puts "cts: [llength $enable_buffers] scan_en buffers, $moved_enables clock gates' test enables hung on a nearer one"
+
 global_connect
 detailed_placement
 
