@@ -29,8 +29,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Keep the cells that earlier stages placed on purpose
-# The reset bypass cells and the port nets carry their mark from earlier stages. The clock gates and
-# the SRAMs' clock buffers are marked here, or the repairs may size or remove them.
+# The reset bypass, revision tie and spare cells and the port nets carry their mark from earlier stages.
+# The clock gates and the SRAMs' clock buffers are marked here, or the repairs may size or remove them.
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -39,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     incr kept [$inst isDoNotTouch]
 }
-puts "eco: $kept clock gates, SRAM clock buffers and bypass cells kept"
+puts "eco: $kept cells kept, the clock gates, SRAM clock buffers, reset bypass, revision ties and spare gates"
 
 # Hold slews under the library's limit by the repair's slew margin
 # The sign-off's extraction read the scan-enable tree's slews up to 3% above this stage's.
