@@ -287,6 +287,7 @@ def main():
         osdi = f"{PDK}/models/osdi/bsimcmg.osdi"
         if not os.path.exists(osdi):
             raise Failure(f"missing {osdi}")
+        args.build = os.path.abspath(args.build)
         os.makedirs(args.build, exist_ok=True)
 
         # load BSIM-CMG before any deck is read, and keep each ngspice on one thread
