@@ -24,27 +24,26 @@ Clocks
 
 ``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, unrelated to each other.
 The block's port budgets count from the mean arrival of its own registers, so your tree should deliver ``clk`` to the block's pin early by the block's insertion delay.
-The timing models carry it as the clock-tree path of each clock pin, at the pin's input slew from 0 to 318 ps:
+The timing models carry it as the clock-tree path of each clock pin, for a rising edge at the pin's input slew from 0 to 318 ps:
 
 =========  ================  ===================  ===================
 Clock      Corner            Shortest path, ps    Longest path, ps
 =========  ================  ===================  ===================
-``clk``    SS                219 to 278           357 to 415
-``clk``    FF                123 to 150           186 to 214
-``pclk``   SS                122 to 179           138 to 211
-``pclk``   FF                64 to 90             72 to 111
+``clk``    SS                161 to 220           364 to 423
+``clk``    FF                95 to 123            197 to 226
+``pclk``   SS                97 to 134            113 to 178
+``pclk``   FF                52 to 67             61 to 95
 =========  ================  ===================  ===================
 
 The shortest ``clk`` paths end at the SRAMs' clock buffers, which are fed early for the SRAMs' hold.
 Leave at least 8 ps of hold uncertainty on both clocks at the top, as the block does, because the models' checks leave the uncertainty to you.
 The block's own worst hold slack is +4.0 ps at FF and +13.4 ps at SS.
-Flat timing of a top with such blocks has read hold 4 to 6 ps worse inside a block than the block alone, so do not spend the block's margin on a skewed tree at its pin.
 
 Timing views and the exceptions at the ports
 --------------------------------------------
 
-``make views`` writes the views into ``build/flow/final/views/``: the LEF abstract, Liberty models at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
-The models are written from ``umve_model.sdc``, the functional constraints without driving cells and without the exceptions that name ports, since the model writer would drop some of them and half-keep others.
+``make views`` writes the views into ``build/flow/final/views/``: the LEF abstract, Liberty models of the functional and the scan shift mode at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
+The functional models ``umve_ss.lib`` and ``umve_ff.lib`` are written from ``umve_model.sdc``, the functional constraints without driving cells and without the exceptions that name ports, since the model writer would drop some of them and half-keep others.
 You must therefore set these exceptions at the top yourself:
 
 .. list-table::
@@ -59,7 +58,7 @@ You must therefore set these exceptions at the top yourself:
      - a maximum delay from the reset source to each pin, and a false hold path, as the resets assert asynchronously
    * - ``scan_in``: maximum delay 5 ns, no hold check
      - setup and hold arcs against ``clk`` (chains 0 to 14) or ``pclk`` (chain 15)
-     - in functional mode, cut ``scan_in``; in shift, time the chains with these arcs at 100 MHz
+     - in functional mode, cut ``scan_in``; in shift, use the shift models
    * - ``scan_out``: maximum delay 5 ns, no hold check
      - clock-to-output arcs
      - the same, with the next element of the chain
@@ -71,9 +70,46 @@ You must therefore set these exceptions at the top yourself:
      - hold them at 0 in functional mode and at 1 in shift
 
 The models' delay arcs carry no derate while their checks carry the block's own, so derate the block's delay arcs like any cell (5%).
-``make check-views`` compares every arc of the models with the block's own timing of its netlist and SPEF at both corners, and the LEF with the GDS.
-At ``route-4`` every arc was within 2 ps of the block or tighter for the top, and eight hold arcs of ``plane_valid``, ``dec_data[34]`` and ``dec_valid`` asked 3.5 to 6.4 ps more of the top than the block needs.
-There is no model of the shift mode, in which ``rst_n`` reaches every core register through the reset bypass: hold ``rst_n`` steady while you shift.
+
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+``umve_shift_ss.lib`` and ``umve_shift_ff.lib`` model the block in scan shift, with both clocks at 100 MHz and ``scan_mode`` and ``scan_en`` held at 1.
+They are written from ``umve_shift_model.sdc``, which is derived from the shift constraints in the same way, and each corner again in a session of its own.
+Their cell is ``umve``, as in the functional models, so that your instance links to the library of whichever mode you time.
+Read the models of one mode in a session, because with both loaded a timer can take the cell's pins from one library and its delays from the other.
+
+The shift models give the following arcs for the scan and reset pins, as worst values over the pins and edges:
+
+==============================  ================================  ======================  ======================
+Pins                            Arcs                              SS, ps                  FF, ps
+==============================  ================================  ======================  ======================
+``scan_in[0]`` to ``[14]``      setup and hold against ``clk``    -6.9 and 330.1          -21.1 and 177.9
+``scan_in[15]``                 setup and hold against ``pclk``   -34.3 and 95.5          -23.4 and 54.8
+``scan_out[0]`` to ``[14]``     clock-to-output from ``clk``      504.4 to 741.7          250.2 to 387.8
+``scan_out[15]``                clock-to-output from ``pclk``     302.6 to 354.3          151.2 to 173.8
+``rst_n``                       setup and hold against ``clk``    338.1 and 191.4         176.0 and 107.6
+``preset_n``                    setup and hold against ``pclk``   328.3 and 89.4          156.9 and 47.9
+``rst_n`` to 69 outputs         combinational                     205.8 to 407.2          121.0 to 233.5
+``scan_en`` and ``scan_mode``   none, as both are held at 1       -                       -
+==============================  ================================  ======================  ======================
+
+The delays include the 5% derate that you give the block's delay arcs.
+In shift, ``rst_n`` passes the reset bypass to every core register, and through gates alone to ``res_valid``, ``res_data``, ``plane_ready``, ``src_ready``, ``cu_ready`` and ``dec_ready``.
+The functional ports keep setup and hold arcs in the shift models, since the scan flops check their data pins in shift too, and the outputs have clock-to-output arcs from the shifting flops.
+The shift constraints bound every port by half the shift period and drop its hold check, for the tester holds the inputs and samples the outputs against its own strobes.
+The shift models leave these exceptions out, as the functional models do, so set them at the top: a maximum delay of 5 ns with no hold check from ``scan_in``, ``rst_n``, ``preset_n`` and the functional and APB inputs, and to ``scan_out`` and the functional and APB outputs.
+Where your top chains the block's ``scan_out`` to another block's ``scan_in``, time that hold with the two blocks' shift models instead.
+
+Comparison with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares every arc of the models of both modes with the block's own timing of its netlist and SPEF at both corners, each mode under its model constraints, and the LEF with the GDS.
+At ``route-5`` every arc was within 2 ps of the block or tighter for the top.
+Four hold arcs of ``dec_data[34]`` ask 3.5 to 6.8 ps more of you than the block's own timing, in both modes; at ``route-4`` eight arcs of ``plane_valid``, ``dec_data[34]`` and ``dec_valid`` did, by 3.5 to 6.4 ps.
+The model writer times each input with the synchronized resets at rest, and where two inputs of a gate then carry the same port's signal, they are timed as switching together, which shortens the early path to ``u_history.snapshot_valid[0]`` and ``[1]`` (and at ``route-4`` to ``u_plane_gather.row_count[0]``).
+That is how the block runs once out of reset, and the tighter arcs are safe for you, so keep them.
+The run record *Views: shift-mode models and the tight hold arcs* gives the paths.
 
 Resets
 ------
@@ -88,11 +124,35 @@ The interface description gives the outcome of each reset in full.
 Test
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 13 hold 721 flops, chain 14 holds 719, all on ``clk``, and chain 15 holds 147 on ``pclk``.
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 13 hold 724 flops, chain 14 holds 715, all on ``clk``, and chain 15 holds 149 on ``pclk``, 11,000 in all with the 40 spare flops.
 Shift with ``scan_mode`` and ``scan_en`` high and both clocks at up to 100 MHz, and hold ``rst_n`` and ``preset_n`` steady.
 The chains invert, because the scan flops have an inverted output only, so a pattern comes out of a chain of odd length inverted.
 Chain 15 ends before the APB domain's synchronizer first stages.
 The clock gates open while ``scan_en`` is high.
+
+Spare cells and the metal revision
+----------------------------------
+
+A fix in the metal layers alone can use the block's 400 spare cells, about 1% of its cells, which ``make views`` lists in ``spares.txt`` with their places and clocks.
+They stand in 40 clusters of ten: a low tie cell that ties every spare input, two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (a 2:1 mux with one of the inverters), an ``XOR2x1`` and an ``SDFHx1`` scan flop.
+The outputs are open, and the gates and ties carry a don't-touch mark through the flow.
+
+======================================================================  ========  ============
+Cells near the clusters                                                 Clusters  Flop clock
+======================================================================  ========  ============
+issue, candidate generator, history list, winner select, queues,        22        ``clk``
+counters, source control (west edge of the south-west quadrant)
+APB registers (south edge)                                              2         ``pclk``
+lanes, column alignment, source array, gather buffer                    16        ``clk``
+======================================================================  ========  ============
+
+Each group's clusters sit at the centres of its cells, so they are densest along the west edge, where the control logic lies.
+The spare flops are in the scan chains, so a fix that uses one as a register keeps it testable; take its output from ``QN`` and leave its scan connections as they are.
+To use a spare input, cut it from the cluster's tie net and connect it to the new net.
+
+``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1.
+Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low``, and the unconnected ``u_apb.u_revision.u_bitN_high`` stands beside it, at most 0.6 um away.
+A metal fix sets its new revision by moving each changed bit's net from the low tie's output to the high tie's.
 
 Power
 -----

@@ -191,7 +191,9 @@ Every arithmetic stage's worst arrival in the routed design must lie within 150 
 Stages 8 to 10 only delay the total and the candidate's fields and are checked to be plain register copies instead.
 The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include about 350 ps of clock tree.
 
-The lane stages, which hold most of the logic, end where the timing repair leaves them, near 50 ps short of the clock's limit (see Timing repair in the flow's settings).
+The lane stages, which hold most of the logic, end where the timing repair leaves them.
+Their registers are repaired against 70 ps of setup uncertainty in place of the SDC's 30 ps, while every other path is repaired to a 50 ps margin, so the lane stages end closer to the accumulation and compare stages (see Timing repair in the flow's settings).
+The sign-off and the stage check time them with the SDC alone.
 The accumulation and the compare stage have less logic, and their arrivals follow their own depth and their placement.
 Before the rate add moved to the compare stage, that stage arrived 180 ps before the slowest lane stage.
 
@@ -211,8 +213,9 @@ s11       arithmetic  63         1070.9
 ========  ==========  =========  ==========
 
 The table is that of the closing run route-4, with the sign-off's extracted wires, and its spread is 139.4 ps, from the compare stage to s4.
-Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1077 ps over every trial since its rate add, while the lane stages moved between 1190 and 1233 ps with the placement and the repair's settings.
-The window is therefore held by a thin margin: the last trials spread the stages over 132.5 to 148.6 ps, and one that kept every buffer through repair missed by 1.3 ps (``runs/route-3.rst``).
+Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1115 ps over every trial since its rate add, while the lane stages move with the placement and the repair's settings.
+With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
+With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps.
 
 Throughput
 ~~~~~~~~~~
@@ -257,7 +260,37 @@ Every flop is a scan flop, in 16 chains: chains 0 to 14 on ``clk`` and chain 15 
 The chains are stitched by location after placement and again in clock-tree order once the tree is built, keeping each chain's flops, so that a hop rarely joins two leaves of the tree and needs no delay cell for hold.
 ASAP7's SDFH flops have only an inverted output, so the chains invert.
 Clock gates are ICG cells with their test enable on ``scan_en``.
+The tree builder moves the clock gates toward their registers, so each gate's test enable is taken afterwards from the nearest first-level buffer of the ``scan_en`` tree; left where placement had hung them, eight gather row gates saw 342 ps of slew at that pin, over the 320 ps limit.
 The ``shift`` mode times both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+
+Metal changes
+-------------
+
+Release 1.1 prepares the block for fixes made in the metal layers alone, since the base masks are the costly ones.
+The ``REVISION`` register gives software the base revision (1) and the metal revision (0), as the interface description specifies.
+Each of the eight metal revision bits is driven by a low tie cell with an unconnected high tie cell beside it, so that a fix sets a bit by moving one connection.
+All sixteen tie cells are instantiated in ``umve_revision`` and kept through synthesis and every repair, and the flow moves each high tie beside its low one after placement.
+
+Spare cells are added after global placement, 400 in all, about 1% of the placed cells.
+They stand in 40 clusters of ten cells, each with its own low tie cell and this mix, chosen for the small changes of logic and state that a functional fix in this design would need:
+
+================================  =====  ====================================================
+Cell                              Count  Use in a fix
+================================  =====  ====================================================
+``INVx2``                         2      inversion, a buffer from the pair, a mux select
+``NAND2x1``, ``NOR2x1``           1, 1   gating and decoding terms
+``AOI22x1``, ``OAI22x1``          1, 1   two-term sums and products
+``AO22x1``                        1      a 2:1 mux with one inverter, which the kit lacks
+``XOR2x1``                        1      a compare or an inverted bit
+``SDFHx1``                        1      a new register or a delayed copy
+================================  =====  ====================================================
+
+Fixes are likeliest in control, so 22 clusters are spread over the issue stage, the candidate generator, the history list, the winner select, the queues, the counters and the source control, 2 over the APB registers, with flops on ``pclk``, and 16 over the lanes, the column alignment, the source array and the gather buffer.
+Each group's clusters sit at the centres of its cells, split in halves across their longer side once per cluster, so their density follows the group's cells.
+The gates and tie cells are kept through every repair, with their inputs tied low and their outputs open.
+The spare flops are left free for the clock-tree builder, and take the scan enable and a place in the scan chains like every other flop, so they shift and are tested before they are used.
+The spare flops hang on the ungated branches of their clock's tree.
+``make views`` lists every spare cell with its place and clock.
 
 Floorplan
 ---------
@@ -319,3 +352,29 @@ M8, M9     mesh of 1.6 um straps at 16.2 um over the whole L, block supply pins 
 
 The M7 straps run under the M9 straps and join M6 and M8 where they cross, with via arrays whose cut pitch keeps 45 nm between cuts.
 For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW, and the limit is 3% of the supply per rail.
+
+Decoupling
+~~~~~~~~~~
+
+The kit's decap cells fill free row space before detailed routing, so that the router sees them, where the switching current is highest.
+The flow estimates each cell's power at the default activity, sums it over tiles of 8.64 um, and fills the free sites of every tile that draws at least the block's mean power per um2 of row, which in this design are mostly those of the SATD lanes.
+The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw.
+Each gap keeps four sites free at its end for the cells that the ECO stage adds or sizes up, and a decap cell takes the threshold-voltage flavor of the cell on its left.
+Filler cells fill the rest after routing.
+
+The kit has no timing or power view of its decap cells, so their capacitance comes from the kit's transistor netlists and BSIM-CMG models, simulated in ngspice by ``scripts/decap_capacitance.py`` (``runs/decap-capacitance.txt``).
+At the typical corner a DECAPx10 holds 5.36 fF between the rails, 16.7 fF per um2, and a DECAPx1 0.56 fF, 9.6 fF per um2; the slow corner gives 13% less and the fast one 19% more.
+
+=========================================  ==========================================================================================
+Figure                                     Value
+=========================================  ==========================================================================================
+Decap cells                                12,333 cells, 2,284.6 um2 (DECAPx10 3,994, x6 2,016, x4 1,643, x2 2,726, x1 1,954)
+Their capacitance, from the table          35.9 pF at TT, 31.2 pF at SS, 42.6 pF at FF
+Charge switched per cycle, standard cells  27.8 pC (19.5 mW dynamic, 39.7 pF switched)
+Charge switched per cycle, whole block     135.7 pC (95.0 mW dynamic, 193.8 pF switched)
+=========================================  ==========================================================================================
+
+The decap figures are those of ``route-5``, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.0 GHz).
+It is an estimate that counts short-circuit current as switched charge and takes the SRAMs' power from their views and the specification's budgets.
+The decap thus adds about 90% of the capacitance that the standard cells switch in one cycle, and 19% of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
+No dynamic drop is measured: the drop analysis is static, and the kit gives no current waveforms for its cells.
