@@ -3,7 +3,7 @@ Integration notes
 
 The encoder instantiates four copies of ``umve``, one per pipe.
 Each copy is a hard macro with an L-shaped outline, and the interpolation engine of the same pipe sits in its north-east notch.
-Every figure below comes from the closing run ``route-4`` (``runs/route-4.rst``) unless another run is named.
+Every figure below comes from the closing run ``route-5`` of release 1.1 (``runs/route-5.rst``) unless another run is named.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -37,7 +37,7 @@ Clock      Corner            Shortest path, ps    Longest path, ps
 
 The shortest ``clk`` paths end at the SRAMs' clock buffers, which are fed early for the SRAMs' hold.
 Leave at least 8 ps of hold uncertainty on both clocks at the top, as the block does, because the models' checks leave the uncertainty to you.
-The block's own worst hold slack is +4.0 ps at FF and +13.4 ps at SS.
+The block's own worst hold slack is +5.2 ps at FF and +14.6 ps at SS.
 
 Timing views and the exceptions at the ports
 --------------------------------------------
@@ -160,13 +160,13 @@ Power
 =====================================  ==============================================================
 Figure                                 Value
 =====================================  ==============================================================
-Power on the sustained workload        95.8 mW at the typical corner, 76.6 mW of it in the SRAMs, an estimate
+Power on the sustained workload        96.1 mW at the typical corner, 76.6 mW of it in the SRAMs, an estimate
 Leakage                                1.2 mW at the typical corner
-Static drop inside the block           1.42% of the supply (9.9 mV) on the worse rail
-Share left to the top's grid           1.58% of the supply per rail
+Static drop inside the block           1.43% of the supply (10.0 mV) on the worse rail
+Share left to the top's grid           1.57% of the supply per rail
 =====================================  ==============================================================
 
-The limit is 3% of the supply per rail for the block and the chip's grid together, since their drops add, so your grid may take at most 1.58%.
+The limit is 3% of the supply per rail for the block and the chip's grid together, since their drops add, so your grid may take at most 1.57%.
 The block's drop was measured with each plane bank at 6 mW and the source buffer at 3 mW and the block fed over its M9 pins.
 
 The notch

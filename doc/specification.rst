@@ -200,22 +200,22 @@ Before the rate add moved to the compare stage, that stage arrived 180 ps before
 ========  ==========  =========  ==========
 Stage     Kind        Registers  Arrival ps
 ========  ==========  =========  ==========
-s2        arithmetic  768        1114.3
-s3        arithmetic  896        1179.1
-s4        arithmetic  1024       1210.3
-s5        arithmetic  304        1181.7
-s6        arithmetic  129        1140.5
-s7        arithmetic  82         1137.0
-s8        delay       80         595.0
-s9        delay       80         595.8
-s10       delay       57         481.3
-s11       arithmetic  63         1070.9
+s2        arithmetic  768        1119.7
+s3        arithmetic  896        1181.2
+s4        arithmetic  1024       1193.0
+s5        arithmetic  304        1180.4
+s6        arithmetic  129        1157.8
+s7        arithmetic  82         1128.0
+s8        delay       80         755.1
+s9        delay       80         755.4
+s10       delay       57         494.1
+s11       arithmetic  63         1107.9
 ========  ==========  =========  ==========
 
-The table is that of the closing run route-4, with the sign-off's extracted wires, and its spread is 139.4 ps, from the compare stage to s4.
+The table is that of the closing run route-5 of release 1.1, with the sign-off's extracted wires, and its spread is 85.2 ps, from the compare stage to s4 (route-4 of release 1.0 spread 139.4 ps).
 Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1115 ps over every trial since its rate add, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
-With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps.
+With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps on the flow's own wires, and route-5 over 85.2 ps on the sign-off's.
 
 Throughput
 ~~~~~~~~~~

@@ -23,6 +23,10 @@ views-1     views of route-2             +15.5     0          +6.7       ..     
 mutants-2   RTL bench, mutants           ..        ..         ..         ..        ..              ..            ..                  ``mutants-2.rst``
 route-3     GDS, whole sign-off          +69.3     0          +0.6       0         0               41,250        7,513               ``route-3.rst``
 route-4     GDS, whole sign-off          +62.4     0          +4.0       0         0               41,150        7,515               ``route-4.rst``
+views-2     views of route-4             +62.4     0          +4.0       ..        ..              41,150        7,515               ``views-2.rst``
+stages-2    GDS, stage check             +84.9     0          +3.3       0         0               42,025        7,585               ``stages-2.rst``
+spares-1    GDS, whole sign-off          +77.0     0          +5.2       0         0               42,025        7,584               ``spares-1.rst``
+route-5     GDS, whole sign-off          +77.0     0          +5.2       0         0               42,025        7,584               ``route-5.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
