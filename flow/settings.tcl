@@ -206,6 +206,12 @@ set decap_reserve 4
 
 # The tiles of the clock tree's first levels from each port take decap as well, whatever their cells draw.
 set decap_clock_levels 4
+
+# So do the tiles where the column alignment and the source array hold at least half the cells. Their
+# registers and muxes move with the data, which the default activity understates: by route-5's workload
+# power 11 alignment tiles and 3 source array tiles lay above the block's mean, and 3 of them had decap.
+set decap_unit_pattern {^u_datapath\.(pair\[\d+\]|u_source_array)\.}
+set decap_unit_share 0.5
 set decap_sizes {DECAPx10 22 DECAPx6 14 DECAPx4 10 DECAPx2 6 DECAPx1 4}
 set decap_masters {}
 foreach tag {R L SL} {
