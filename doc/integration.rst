@@ -3,7 +3,7 @@ Integration notes
 
 The encoder instantiates four copies of ``umve``, one per pipe.
 Each copy is a hard macro with an L-shaped outline, and the interpolation engine of the same pipe sits in its north-east notch.
-Every figure below comes from the closing run ``route-5`` of release 1.1 (``runs/route-5.rst``) unless another run is named.
+Every figure below comes from the closing run ``route-6`` of release 1.1 (``runs/route-6.rst``) unless another run is named.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -105,7 +105,7 @@ Comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` compares every arc of the models of both modes with the block's own timing of its netlist and SPEF at both corners, each mode under its model constraints, and the LEF with the GDS.
-At ``route-5`` every arc was within 2 ps of the block or tighter for the top.
+At ``route-6`` every arc was within 2 ps of the block or tighter for the top.
 Four hold arcs of ``dec_data[34]`` ask 3.5 to 6.8 ps more of you than the block's own timing, in both modes; at ``route-4`` eight arcs of ``plane_valid``, ``dec_data[34]`` and ``dec_valid`` did, by 3.5 to 6.4 ps.
 The model writer times each input with the synchronized resets at rest, and where two inputs of a gate then carry the same port's signal, they are timed as switching together, which shortens the early path to ``u_history.snapshot_valid[0]`` and ``[1]`` (and at ``route-4`` to ``u_plane_gather.row_count[0]``).
 That is how the block runs once out of reset, and the tighter arcs are safe for you, so keep them.

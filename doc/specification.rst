@@ -212,10 +212,10 @@ s10       delay       57         494.1
 s11       arithmetic  63         1107.9
 ========  ==========  =========  ==========
 
-The table is that of the closing run route-5 of release 1.1, with the sign-off's extracted wires, and its spread is 85.2 ps, from the compare stage to s4 (route-4 of release 1.0 spread 139.4 ps).
+The table is that of the closing run route-6 of release 1.1, with the sign-off's extracted wires, and its spread is 85.2 ps, from the compare stage to s4 (route-4 of release 1.0 spread 139.4 ps).
 Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1115 ps over every trial since its rate add, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
-With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps on the flow's own wires, and route-5 over 85.2 ps on the sign-off's.
+With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps on the flow's own wires, and route-6 over 85.2 ps on the sign-off's.
 
 Throughput
 ~~~~~~~~~~
@@ -358,7 +358,8 @@ Decoupling
 
 The kit's decap cells fill free row space before detailed routing, so that the router sees them, where the switching current is highest.
 The flow estimates each cell's power at the default activity, sums it over tiles of 8.64 um, and fills the free sites of every tile that draws at least the block's mean power per um2 of row, which in this design are mostly those of the SATD lanes.
-The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw.
+The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw, and so do the tiles where the column alignment and the source array hold at least half the cells, because their registers and muxes move with the data more than the default activity gives them.
+By the sign-off's power of each cell on the workload, 88 of the 121 tiles at or above the mean hold decap, among them 63 of the lanes' 67 and 10 of the column alignment's 12 (``scripts/decap_cover.py``, ``runs/decap-1.rst``).
 Each gap keeps four sites free at its end for the cells that the ECO stage adds or sizes up, and a decap cell takes the threshold-voltage flavor of the cell on its left.
 Filler cells fill the rest after routing.
 
@@ -368,13 +369,13 @@ At the typical corner a DECAPx10 holds 5.36 fF between the rails, 16.7 fF per um
 =========================================  ==========================================================================================
 Figure                                     Value
 =========================================  ==========================================================================================
-Decap cells                                12,333 cells, 2,284.6 um2 (DECAPx10 3,994, x6 2,016, x4 1,643, x2 2,726, x1 1,954)
-Their capacitance, from the table          35.9 pF at TT, 31.2 pF at SS, 42.6 pF at FF
+Decap cells                                15,623 cells, 2,998.8 um2 (DECAPx10 5,603, x6 2,418, x4 1,926, x2 3,297, x1 2,379)
+Their capacitance, from the table          47.3 pF at TT, 41.1 pF at SS, 56.2 pF at FF
 Charge switched per cycle, standard cells  27.8 pC (19.5 mW dynamic, 39.7 pF switched)
 Charge switched per cycle, whole block     135.7 pC (95.0 mW dynamic, 193.8 pF switched)
 =========================================  ==========================================================================================
 
-The decap figures are those of ``route-5``, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.0 GHz).
+The decap figures are those of ``route-6``, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.0 GHz).
 It is an estimate that counts short-circuit current as switched charge and takes the SRAMs' power from their views and the specification's budgets.
-The decap thus adds about 90% of the capacitance that the standard cells switch in one cycle, and 19% of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
+The decap thus adds about 1.2 times the capacitance that the standard cells switch in one cycle, and a quarter of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
 No dynamic drop is measured: the drop analysis is static, and the kit gives no current waveforms for its cells.

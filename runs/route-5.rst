@@ -2,6 +2,7 @@ Route-5: the closing run of release 1.1
 =======================================
 
 ``make signoff`` from a clean checkout of commit cbddc95, with ``build/`` empty, at 8 threads.
+Its decap was then extended to the column alignment (``decap-1.rst``), and ``route-6.rst`` is the closing run of the release.
 The flow took about 4.5 minutes and the sign-off with the project's checks 28 more.
 Its final DEF is byte for byte that of the candidate layout of ``spares-1.rst``, built from the same inputs, as runs at a fixed thread count repeat.
 

@@ -25,8 +25,8 @@ The capacitance comes from the simulation of each cell in ``runs/decap-capacitan
 The picture draws the logic in grey, the decap in orange and a white ring round each spare cluster: the decap covers the four lanes and the tiles of the clock trunks in the bank channels, and the control clusters crowd the west edge.
 
 The flow ranks the tiles by its own power at the default activity.
-Against the sign-off's power of each cell on the sustained workload, summed over the same 8.64 um tiles and compared with the mean over the 329 tiles with rows, 112 tiles lie above the mean and 79 of them have decap: 66 of the 73 where the lanes draw most, 7 of 18 where control does, 3 of 11 for the column alignment, 2 of 5 for the gather buffer, and none of the 3 of the source array.
-The lanes are thus covered, and the alignment and source array, which draw more on the workload than at the default activity, mostly are not.
+Against the sign-off's power of each cell on the sustained workload, summed over the same tiles by ``scripts/decap_cover.py``, 121 of the 307 tiles with cells lie at or above their mean, and 81 of them hold decap: 63 of the 67 that the lanes lead, 5 of 8 of the clock tree's, 5 of 15 of control's and only 3 of the column alignment's 12.
+``decap-1.rst`` follows this up.
 
 The first sign-off of a candidate without the last change below (the 91.0 ps trial of ``stages-2.rst``) failed its slew limit on eight clock gates' test enables (342 ps against 320), all gather row gates.
 The scan_en tree is built at placement, where these gates sat beside the gather control, and the clock tree builder then moved each to its row's registers along the bank channels, 150 um away, on the same net.
