@@ -123,3 +123,9 @@ It also failed on a missing shift model, and with the functional model in the sh
 The netlist is now written without decap cells as well as fillers and taps, since none of them has a Liberty view.
 Route-4 has no decap cells, so that part is untried on a layout that has them.
 Not checked: the models' clock-tree latency, pulse-width and minimum-period arcs, a flat top with the models, and the exceptions of the shift constraints at the ports, which the models leave to the top.
+
+The layout whose views these are is route-4's:
+
+.. image:: route-4.png
+   :width: 400
+   :alt: Routed layout of route-4, whose final database the views were written from
