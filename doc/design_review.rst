@@ -99,3 +99,8 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - A read-only ``REVISION`` register at 0x18 gives the base revision (1) and the metal revision (0 in release 1.1). Each metal revision bit comes from a low and a high tie cell side by side, both kept through synthesis and every repair, so that a metal change flips the bit by moving one connection. This is the only change to the frozen RTL.
      - ``apb``
+   * - Invalid count after a framing fault
+     - Software widens the search window when ``INVALID_COUNT`` grows. One misframed plane load adds all 65 candidates of its CU, so a single framing fault reads as a window that is far too small, although ``ERROR`` already reports it.
+     - medium
+     - From metal revision 1 (release 1.2) only the candidates outside the window of a correctly framed CU are counted. The issue stage qualifies its uncosted strobe with the framing that the candidate generator holds for the whole CU, which changes only at the next CU's start, after the last candidate has left the issue stage. The change is made in metal alone with two spare cells, and bit 0 of the metal revision moves to its high tie.
+     - ``frames`` with a misframed CU straight before and after a framed CU that has candidates outside the window; ``reset_core`` and ``reset_apb``

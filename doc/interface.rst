@@ -198,7 +198,7 @@ Offset   Register           Access  Domain    Fields
 0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine
 0x08     ``ERROR``          RW1C    APB       bit 0 PLANE_FRAME, bit 1 SOURCE_FRAME, bit 2 COUNT_PASSED; write 1 to clear
 0x0C     ``CU_COUNT``       RO      core      results transferred since the core reset
-0x10     ``INVALID_COUNT``  RO      core      candidates not costed (outside the window or in a misframed CU)
+0x10     ``INVALID_COUNT``  RO      core      candidates outside the window; see below for each metal revision
 0x14     ``DEC_COUNT``      RO      core      decisions accepted since the core reset
 0x18     ``REVISION``       RO      APB       bits 7:0 metal revision, bits 15:8 base revision, bits 31:16 zero
 =======  =================  ======  ========  =============================================================
@@ -207,10 +207,19 @@ Other addresses read as zero and ignore writes, without an error.
 Writes to read-only registers are ignored.
 The error flags are sticky; an event on the same edge as a write that clears its flag leaves the flag set.
 
-``REVISION`` reads 0x0000_0100 in release 1.1: base revision 1, metal revision 0.
+``REVISION`` reads 0x0000_0100 in release 1.1 (base revision 1, metal revision 0) and 0x0000_0101 in release 1.2 (base revision 1, metal revision 1).
 The base revision changes with a new set of base masks, and the metal revision counts the changes made in the metal layers alone since then.
 Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
 ``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
+
+``INVALID_COUNT`` counts the candidates that could not be costed, as the encoder's software reads it to judge whether the search window fits the motion:
+
+- Metal revision 0 (release 1.1) counts every candidate that was not costed: those outside the window, and all 65 candidates of a CU whose plane or source load was misframed.
+- Metal revision 1 (release 1.2) counts only the candidates that fell outside the window in a correctly framed CU. The candidates of a misframed CU are not counted, since ``ERROR`` already reports the framing fault.
+  Whether a candidate is counted follows the framing of the candidate's own CU, also where a misframed CU directly follows a framed one or precedes it.
+  The result, its cost and index, the error flags and the other counters are the same in both revisions.
+
+Software that reads ``INVALID_COUNT`` should read ``REVISION`` first to know which rule applies.
 
 The counters are 32 bits and wrap.
 They are copied from the core domain under a handshake, and a read returns a value that is no older than 20 ``pclk`` cycles.
