@@ -8,7 +8,7 @@ include Makefile.flow
 include Makefile.eco
 -include Makefile.checks
 
-.PHONY: all model-test cases-check bench change-bench early gate ci signoff signoff-base pin-table
+.PHONY: all model-test cases-check bench change-model-test change-bench early gate ci signoff signoff-base pin-table
 
 all: place
 
@@ -30,6 +30,9 @@ bench:
 
 change-bench: change-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/change-bench
+
+change-model-test: change-sources
+	python3 -m pytest -q $(CHANGE_SRC)/tests
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
@@ -79,7 +82,7 @@ gate:
 	@grep "^gate" $(FLOW_DIR)/place/gate.log
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS = model-test cases-check bench change-bench place gate equiv early check-floorplan check-slvt check-xprop
+CI_STEPS = model-test cases-check bench change-model-test change-bench place gate equiv early check-floorplan check-slvt check-xprop
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -14,3 +14,18 @@ umve,setup_slack_ns,0.076996
 umve,synth_cells,36454
 umve,timed_endpoints,46522
 umve,wire_length_um,454731
+umve_eco,bench_cu_cycles,513
+umve_eco,bench_search_cycles,275
+umve_eco,cell_area_um2,7584.47
+umve_eco,core_area_um2,44352.4
+umve_eco,die_area_um2,44808.4
+umve_eco,excepted_endpoints,7098
+umve_eco,exceptions,32
+umve_eco,hold_slack_ns,0.005188
+umve_eco,max_delays_ns,6
+umve_eco,period_ns,1
+umve_eco,power_mw,96.1496
+umve_eco,setup_slack_ns,0.076996
+umve_eco,synth_cells,36222
+umve_eco,timed_endpoints,46521
+umve_eco,wire_length_um,454754
