@@ -4,6 +4,7 @@ Integration notes
 The encoder instantiates four copies of ``umve``, one per pipe.
 Each copy is a hard macro with an L-shaped outline, and the interpolation engine of the same pipe sits in its north-east notch.
 Every figure below comes from the closing run ``route-6`` of release 1.1 (``runs/route-6.rst``) unless another run is named.
+Release 1.2 changes the metal layers alone, and its closing run ``metal-2`` (``runs/metal-2.rst``) gave the same timing, power and views figures.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -42,7 +43,7 @@ The block's own worst hold slack is +5.2 ps at FF and +14.6 ps at SS.
 Timing views and the exceptions at the ports
 --------------------------------------------
 
-``make views`` writes the views into ``build/flow/final/views/``: the LEF abstract, Liberty models of the functional and the scan shift mode at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
+``make views`` writes the views of release 1.2 into ``build/flow/metal/final/views/``, and ``make base-views`` those of release 1.1 into ``build/flow/final/views/``: the LEF abstract, Liberty models of the functional and the scan shift mode at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
 The functional models ``umve_ss.lib`` and ``umve_ff.lib`` are written from ``umve_model.sdc``, the functional constraints without driving cells and without the exceptions that name ports, since the model writer would drop some of them and half-keep others.
 You must therefore set these exceptions at the top yourself:
 
@@ -150,9 +151,13 @@ Each group's clusters sit at the centres of its cells, so they are densest along
 The spare flops are in the scan chains, so a fix that uses one as a register keeps it testable; take its output from ``QN`` and leave its scan connections as they are.
 To use a spare input, cut it from the cluster's tie net and connect it to the new net.
 
-``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1.
+``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1 and 0x0000_0101 in release 1.2.
 Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low``, and the unconnected ``u_apb.u_revision.u_bitN_high`` stands beside it, at most 0.6 um away.
-A metal fix sets its new revision by moving each changed bit's net from the low tie's output to the high tie's.
+A metal fix sets its new revision by moving each changed bit's net from the low tie's output to the high tie's; release 1.2 moved bit 0.
+
+Release 1.2 used ``spare_20_1_inv`` and ``spare_20_7_ao22`` of cluster 20, among the control logic, to qualify the invalid-candidate strobe with the CU's framing (``runs/metal-1.rst``).
+Its ``spares.txt`` marks those two cells used, and the other 398 stay free, among them every spare flop.
+The change touched only the masks M1 to M4 and V1 to V3.
 
 Power
 -----

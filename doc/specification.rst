@@ -292,6 +292,11 @@ The spare flops are left free for the clock-tree builder, and take the scan enab
 The spare flops hang on the ungated branches of their clock's tree.
 ``make views`` lists every spare cell with its place and clock.
 
+Release 1.2 is the first such fix: ``INVALID_COUNT`` stops counting the candidates of a misframed CU, as the interface description specifies for metal revision 1.
+The frozen sources stay those of release 1.1, and the change's RTL, model and testbench are patches that the build applies to a copy.
+One inverter and one AO22 of a spare cluster among the control logic AND the invalid-candidate strobe with the CU's framing, and bit 0 of the metal revision moves to its high tie.
+The change keeps every cell, place, pin and clock-tree wire of release 1.1, routes only the nets whose pins changed, and keeps their wiring above M4, so that only the masks M1 to M4 and V1 to V3 change (``runs/metal-1.rst``).
+
 Floorplan
 ---------
 

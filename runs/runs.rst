@@ -29,6 +29,7 @@ spares-1    GDS, whole sign-off          +77.0     0          +5.2       0      
 route-5     GDS, whole sign-off          +77.0     0          +5.2       0         0               42,025        7,584               ``route-5.rst``
 decap-1     GDS, decap cover             +84.9     0          +3.3       0         0               42,025        7,585               ``decap-1.rst``
 route-6     GDS, whole sign-off          +77.0     0          +5.2       0         0               42,025        7,584               ``route-6.rst``
+metal-1     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-1.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
