@@ -79,6 +79,13 @@ says = "INVALID_COUNT"
 needs = ["build/flow/metal/src/design.json", "build/flow/metal/src/rtl/umve_issue.sv"]
 
 [[fault]]
+name = "release_1_1_rtl_under_the_patched_bench"
+build = "cp rtl/*.sv build/flow/metal/src/rtl/"
+command = "signoff run signoff/umve_eco.toml --only design,bench --out build/signoff/fault_bench"
+says = "INVALID_COUNT"
+needs = ["build/flow/metal/src/design.json"]
+
+[[fault]]
 name = "qualifier_spare_unwired"
 build = "sed -i '/^    - eco_framed /s/ ( spare_[0-9]*_7_ao22 A2 )//' build/flow/metal/final/umve.def"
 command = "make change-equiv"
