@@ -82,7 +82,7 @@ needs = ["build/flow/metal/src/design.json", "build/flow/metal/src/rtl/umve_issu
 name = "release_1_1_rtl_under_the_patched_bench"
 build = "cp rtl/*.sv build/flow/metal/src/rtl/"
 command = "signoff run signoff/umve_eco.toml --only design,bench --out build/signoff/fault_bench"
-says = "INVALID_COUNT"
+says = "REVISION read 00000100"
 needs = ["build/flow/metal/src/design.json"]
 
 [[fault]]
