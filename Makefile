@@ -49,12 +49,12 @@ signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory change-finish
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(CHANGE_DIR)/signoff.log
-	@failed=0; for check in $(FINAL_CHECKS); do \
+	@set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(CHANGE_DIR)/signoff.log; \
+	verdict=$$?; failed=0; for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(CHANGE_CHECK_ARGS) || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of the project's own checks failed"; \
-	[ $$failed -eq 0 ]
+	echo "signoff: the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
+	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # Release 1.1: the same on the base layout alone
 BASE_SIGNOFF_OUT = build/signoff/umve
@@ -62,13 +62,13 @@ BASE_SIGNOFF_OUT = build/signoff/umve
 signoff-base:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) --no-print-directory finish
-	signoff run $(BASE_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(BASE_SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log
-	@failed=0; for check in $(filter-out check-masks,$(FINAL_CHECKS)); do \
+	@set -o pipefail; signoff run $(BASE_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(BASE_SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log; \
+	verdict=$$?; failed=0; for check in $(filter-out check-masks,$(FINAL_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) CHECK_DIR=$(FLOW_DIR)/checks \
 	        CHECK_SPEF=$(BASE_SIGNOFF_OUT)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of the project's own checks failed"; \
-	[ $$failed -eq 0 ]
+	echo "signoff: the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
+	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # Pin table of the integration notes, from the final layout of a named run
 PIN_TABLE_RUN ?= $(error give PIN_TABLE_RUN, the name of the run whose layout is in $(FLOW_DIR))
