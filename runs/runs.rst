@@ -30,8 +30,10 @@ route-5     GDS, whole sign-off          +77.0     0          +5.2       0      
 decap-1     GDS, decap cover             +84.9     0          +3.3       0         0               42,025        7,585               ``decap-1.rst``
 route-6     GDS, whole sign-off          +77.0     0          +5.2       0         0               42,025        7,584               ``route-6.rst``
 metal-1     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-1.rst``
+metal-2     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-2.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
 The trial rows give the flow's own figures at 4 or 8 threads, and the whole sign-off rows the sign-off's.
+metal-1 and metal-2 are release 1.2's change in metal alone on the database of route-6, with the whole sign-off of ``signoff/umve_eco.toml``; the router routed the touched nets alone, so no overflow is given.
 The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks and fan-out wires, before any repair.
