@@ -176,7 +176,7 @@ The equivalence check compares the changed layout with the synthesis of the patc
     SIGNOFF PASS umve_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 The kit has no antenna rules, so the sign-off's antenna check is not applicable; the router's own check found no violation on the changed layout.
-The project's checks, run on the changed layout with the patched RTL, all passed: floorplan, SLVT 9.5%, fanout at most 28, stage spread 85.2 ps, scan shift through 16 chains and 11,000 flops, four-state run, equivalence with eqcheck, the views of both modes, and the masks.
+The project's checks, run on the changed layout with the patched RTL, all passed: floorplan, SLVT 9.5%, fanout at most 28, stage spread 85.2 ps, scan shift through 16 chains and 11,000 flops, four-state run, equivalence with the patched RTL, the views of both modes, and the masks.
 
 DRC of the changed windows
 --------------------------
