@@ -155,6 +155,11 @@ Run on the RTL of release 1.1, every run fails on ``REVISION`` and three on ``IN
 With the bench's limit of 20 mismatches raised in a scratch copy, each pair adds 110 (65 + 45) instead of 45.
 The sign-off plants that fault in every run (fault ``invalid_count_counts_misframed_cus``), and a second fault unwires the AO22's framing input in the changed DEF, which the project's equivalence check fails.
 
+Two more qualifiers were tried later as probes, each in a scratch clone of commit cb75de1 with only ``eco/rtl.patch`` edited, by ``make change-bench``; neither is a planted fault of the sign-off.
+Qualifying with the generator's framing input ``framed`` instead of the held copy failed 11 of the 16 bench items, ``frames`` among them (``INVALID_COUNT read 3, expected 41 to 41``).
+Qualifying with the previous CU's held framing, a register one CU late, failed 11 as well, ``frames`` at its first drain (``INVALID_COUNT read 43, expected 3 to 3``).
+Both fail runs that have no misframed CU, so they do not show what the back-to-back pairs add on their own.
+
 Whole sign-off
 --------------
 
