@@ -1,14 +1,12 @@
 # Caserta-UMVE build
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG = signoff/umve_eco.toml
-BASE_SIGNOFF_CONFIG = signoff/umve.toml
+SIGNOFF_CONFIG = signoff/umve.toml
 
 include Makefile.flow
-include Makefile.eco
 -include Makefile.checks
 
-.PHONY: all model-test cases-check bench change-model-test change-bench early gate ci signoff signoff-base pin-table
+.PHONY: all model-test cases-check bench early gate ci signoff pin-table
 
 all: place
 
@@ -23,49 +21,25 @@ cases-check:
 	diff -r tests/cases build/cases
 	@echo "cases: tests/cases matches its generator"
 
-# RTL testbench, coverage and mutants, as the sign-off runs them, on release 1.1's RTL and on the
-# patched RTL of release 1.2
+# RTL testbench, coverage and mutants, as the sign-off runs them
 bench:
-	signoff run $(BASE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
-
-change-bench: change-sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/change-bench
-
-change-model-test: change-sources
-	python3 -m pytest -q $(CHANGE_SRC)/tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
-# Release 1.2: the whole flow from a clean build to release 1.1's GDS, the metal change on it, the
-# sign-off of the changed layout and the project's own checks on it
-SIGNOFF_OUT = build/signoff/umve_eco
-FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv check-views check-masks
-CHANGE_CHECK_ARGS = CHECK_DEF=$(CHANGE_DEF) CHECK_DIR=$(CHANGE_DIR)/checks CHECK_START_DEF=$(FLOW_DIR)/floorplan/umve.def \
-	CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef RTL_FILES="$(CHANGE_RTL_FILES)"
+# The whole flow from a clean build, the sign-off and the project's own checks on the final layout
+SIGNOFF_OUT = build/signoff/umve
+FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv check-views
 
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory change-finish
-	@set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(CHANGE_DIR)/signoff.log; \
+	@set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log; \
 	verdict=$$?; failed=0; for check in $(FINAL_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(CHANGE_CHECK_ARGS) || failed=$$((failed + 1)); \
-	done; \
-	echo "signoff: the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
-	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
-
-# Release 1.1: the same on the base layout alone
-BASE_SIGNOFF_OUT = build/signoff/umve
-
-signoff-base:
-	rm -rf $(FLOW_DIR)
-	$(MAKE) --no-print-directory finish
-	@set -o pipefail; signoff run $(BASE_SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(BASE_SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log; \
-	verdict=$$?; failed=0; for check in $(filter-out check-masks,$(FINAL_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) CHECK_DIR=$(FLOW_DIR)/checks \
-	        CHECK_SPEF=$(BASE_SIGNOFF_OUT)/parasitics/SS.spef || failed=$$((failed + 1)); \
+	        CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
 	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
@@ -82,7 +56,7 @@ gate:
 	@grep "^gate" $(FLOW_DIR)/place/gate.log
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS = model-test cases-check bench change-model-test change-bench place gate equiv early check-floorplan check-slvt check-xprop
+CI_STEPS = model-test cases-check bench place gate equiv early check-floorplan check-slvt check-xprop
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -207,8 +207,10 @@ Other addresses read as zero and ignore writes, without an error.
 Writes to read-only registers are ignored.
 The error flags are sticky; an event on the same edge as a write that clears its flag leaves the flag set.
 
-``REVISION`` reads 0x0000_0100 in release 1.1 (base revision 1, metal revision 0) and 0x0000_0101 in release 1.2 (base revision 1, metal revision 1).
-The base revision changes with a new set of base masks, and the metal revision counts the changes made in the metal layers alone since then.
+``REVISION`` names the function that software sees, not the layout that carries it.
+It reads 0x0000_0100 in release 1.1 (base revision 1, metal revision 0) and 0x0000_0101 from release 1.2 on (base revision 1, metal revision 1).
+The 1.0 GHz block of release 1.2 and the 1.1 GHz speed grade of release 1.3 carry the same function, so both read 0x0000_0101, and a later fix in the metal layers is made to both under one new metal revision.
+The two grades are told apart by the name of their hand-off and by the chip's own identification, never by ``REVISION``.
 Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
 ``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
 

@@ -249,6 +249,7 @@ def satd(descriptor, plane, source, phase, ox, oy):
 class Search:
     result: Result
     invalid: int
+    counted: int
     vectors: list
     costs: list
 
@@ -269,11 +270,15 @@ def search(descriptor, base0, base1, plane, source, framed=True):
         if best is None or cost < best[0]:
             best = (cost, index)
     invalid = costs.count(None)
+
+    # Leave a misframed CU's candidates out of INVALID_COUNT, since ERROR reports the CU
+    counted = invalid if framed else 0
+
     if best is None:
         result = Result(vector=vectors[0], cost=COST_NONE, index=0, found=False)
     else:
         result = Result(vector=vectors[best[1]], cost=best[0], index=best[1], found=True)
-    return Search(result, invalid, vectors, costs)
+    return Search(result, invalid, counted, vectors, costs)
 
 
 @dataclass
@@ -365,4 +370,4 @@ class Engine:
                               unit.plane, unit.source, framed)
         self.errors |= unit.errors
         self.cu_count = (self.cu_count + 1) & COUNTER_MASK
-        self.invalid_count = (self.invalid_count + unit.outcome.invalid) & COUNTER_MASK
+        self.invalid_count = (self.invalid_count + unit.outcome.counted) & COUNTER_MASK

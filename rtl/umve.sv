@@ -86,6 +86,7 @@ module umve #(
   logic [4:0]  cand_ox;
   logic [4:0]  cand_oy;
   logic        cand_costed;
+  logic        cand_framed;
   logic [14:0] cand_rate;
   logic        cand_last;
 
@@ -235,6 +236,7 @@ module umve #(
     .cand_ox     (cand_ox),
     .cand_oy     (cand_oy),
     .cand_costed (cand_costed),
+    .cand_framed (cand_framed),
     .cand_rate   (cand_rate),
     .cand_last   (cand_last)
   );
@@ -284,6 +286,7 @@ module umve #(
     .cand_ox            (cand_ox),
     .cand_oy            (cand_oy),
     .cand_costed        (cand_costed),
+    .cand_framed        (cand_framed),
     .cand_rate          (cand_rate),
     .cand_last          (cand_last),
     .advance            (advance),

@@ -22,6 +22,7 @@ module umve_cand_gen (
   output logic [4:0]  cand_ox,
   output logic [4:0]  cand_oy,
   output logic        cand_costed,
+  output logic        cand_framed,
   output logic [14:0] cand_rate,
   output logic        cand_last
 );
@@ -111,6 +112,10 @@ module umve_cand_gen (
     lambda_held <= lambda;
     framed_held <= framed;
   end
+
+  // The framing of the CU whose candidates are being issued. It is taken at the CU's start and holds
+  // until the next start, which comes only after the last candidate of this CU has left the issue stage.
+  assign cand_framed = framed_held;
 
   // Step through the candidate order
   logic       move;

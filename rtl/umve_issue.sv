@@ -23,6 +23,7 @@ module umve_issue (
   input  logic [4:0]      cand_ox,
   input  logic [4:0]      cand_oy,
   input  logic            cand_costed,
+  input  logic            cand_framed,
   input  logic [14:0]     cand_rate,
   input  logic            cand_last,
   output logic            advance,
@@ -122,7 +123,9 @@ module umve_issue (
   assign load_candidate = boundary & !slot_wanted & cand_valid;
   assign continue_candidate = issue_valid & !issue_last;
   assign advance = load_candidate;
-  assign invalid_candidate = load_candidate & !cand_costed;
+  // A candidate is counted as invalid only where it fell outside the window of a correctly framed CU:
+  // a misframed CU's candidates are reported by the frame error alone.
+  assign invalid_candidate = load_candidate & !cand_costed & cand_framed;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -122,6 +122,50 @@ def test_no_valid_candidate():
     assert outcome.result.pack() == 0x003F_FFFF_0004_0005
 
 
+def test_misframed_cu_not_counted():
+    # the search block is on the window's top-left corner: every UMVE candidate about (400, 0) and
+    # every -x and -y AMVR neighbour is outside
+    descriptor = Descriptor(wide=False, tall=False, search=(64, 64), origin=(16, 16))
+    framed = search(descriptor, (400, 0), (400, 0), flat_plane, [100] * 64)
+    assert framed.invalid == framed.counted == 40 + 10
+    misframed = search(descriptor, (400, 0), (400, 0), flat_plane, [100] * 64, framed=False)
+    assert misframed.invalid == 65 and misframed.counted == 0
+    assert misframed.result == Result(vector=(401, 0), cost=COST_NONE, index=0, found=False)
+
+
+def test_invalid_count_over_framing():
+    engine = Engine()
+    descriptor = Descriptor(wide=False, tall=False, spatial_valid=True, spatial=(400, 0),
+                            search=(64, 64), origin=(16, 16))
+    loads = ({"plane_transfers": 300}, {}, {}, {"source_words": 10})
+    units = [engine.descriptor(CodingUnit(descriptor=descriptor, plane=flat_plane, source=[0] * 64,
+                                          **load))
+             for load in loads]
+    assert [unit.outcome.invalid for unit in units] == [65, 50, 50, 65]
+    assert [unit.outcome.counted for unit in units] == [0, 50, 50, 0]
+    assert engine.invalid_count == 100
+    assert engine.errors == 3
+
+
+def test_cases_run_misframed_and_framed_cus_back_to_back():
+    # a CU whose descriptor waits for the next CU's loads runs directly before that CU
+    units = []
+    for line in (CASES / "frames.txt").read_text().splitlines():
+        if line.startswith("cu "):
+            fields = line.split()
+            invalid, counted, errors = (int(field) for field in fields[10:13])
+            assert counted == (0 if errors & 3 else invalid)
+            units.append((bool(errors & 3), counted, int(fields[17])))
+    orders = []
+    for index, (misframed, counted, gate_loads) in enumerate(units[:-1]):
+        if gate_loads == index + 2:
+            next_misframed, next_counted, _ = units[index + 1]
+            assert misframed != next_misframed and counted + next_counted > 0
+            orders.append("misframed first" if misframed else "framed first")
+    print(f"frames: CUs back to back, {', '.join(orders)}")
+    assert sorted(orders) == ["framed first", "misframed first"]
+
+
 def test_history_steps():
     history = History()
     for x in range(10):
