@@ -1,7 +1,7 @@
 # Caserta-UMVE build
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG = signoff/umve.toml
+SIGNOFF_CONFIG = signoff/umve_1100.toml
 
 include Makefile.flow
 -include Makefile.checks
@@ -30,7 +30,7 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # The whole flow from a clean build, the sign-off and the project's own checks on the final layout
-SIGNOFF_OUT = build/signoff/umve
+SIGNOFF_OUT = build/signoff/umve_1100
 FINAL_CHECKS = check-floorplan check-slvt check-fanout check-stages check-scan check-xprop equiv check-views
 
 signoff:

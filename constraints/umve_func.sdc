@@ -2,8 +2,8 @@
 
 # Times in ps, capacitance in fF
 
-# Core clock, 1.0 GHz
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock, 1.1 GHz
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -75,7 +75,7 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 # rst_n and preset_n assert asynchronously and each enters its own two-flop synchronizer, so their phase
 # is free. Bound every path from them by one core period and drop the hold checks. The timer still sees the
 # scan_mode bypass beside each synchronizer, so the paths through it fall under the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # Scan ports
@@ -90,7 +90,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # clk and pclk are unrelated. Every crossing goes through a two-flop synchronizer or a request and
 # acknowledge handshake whose data settle for two synchronizer cycles, so only the skew between bits
 # matters. Bound each direction by one core period and drop the hold checks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -65,7 +65,7 @@ set_false_path -hold -to [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 # No chain crosses between clk and pclk. The functional crossings stay in the netlist and still go through
 # their synchronizers and handshakes, so only the skew between bits matters. Bound each direction by one
 # core period and drop the hold checks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

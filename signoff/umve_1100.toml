@@ -1,5 +1,5 @@
-# Caserta-UMVE sign-off configuration
-include = "signoff/umve.limits.toml"
+# Caserta-UMVE sign-off configuration, 1.1 GHz speed grade
+include = "signoff/umve_1100.limits.toml"
 design = "design.json"
 patience = 3
 
