@@ -26,10 +26,8 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Build against a late derate 10% above the layout's, for the scan flops that come later and the wires
-# that the estimate misses. Over three placement draws the worst slack averaged -40 ps at 5% and -35 ps
-# at 10%, for 0.2% more area.
-set_timing_derate -late 1.15 -cell_delay
+# Build against the late derate of the settings
+set_timing_derate -late $synth_late_derate -cell_delay
 
 # Keep the clock gates that the RTL instantiates, also those held open
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
