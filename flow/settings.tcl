@@ -45,6 +45,12 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set synth_effort medium
 
+# Synthesis builds against this late cell derate. At 1.0 GHz it was 1.15, 10% over the layout's, for the
+# scan flops and the wires that its estimate misses. At 909 ps that grew the lanes by 122 um2 and started
+# the floorplan at 54.3% of the L, over the specification's 54%. At the layout's own 1.05 the netlist keeps
+# release 1.2's size (53.97%), and the layout finds the speed by cell choice and sizing.
+set synth_late_derate 1.05
+
 # Floorplan
 # The core is an L, a square of side S less its north-east quadrant, filled to 54% by cells and macros.
 # S followed the netlist until the RTL was frozen, and frozen_side now holds it in um.
