@@ -158,3 +158,9 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.first_stage"]
 reason = "the core reset enters its own two-flop synchronizer; the scan-mode bypass beside it is an instantiated AO22 whose rst_n input is blocked while scan_mode is low"
+
+# The integration notes give the encoder's grid 1.57% of the supply, so the block keeps its static drop
+# within the 1.43% that is left of the specification's 3%, at the grade's higher current.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.43
