@@ -104,3 +104,49 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - From metal revision 1 (release 1.2) only the candidates outside the window of a correctly framed CU are counted. The issue stage qualifies its uncosted strobe with the framing that the candidate generator holds for the whole CU, which changes only at the next CU's start, after the last candidate has left the issue stage. The change is made in metal alone with two spare cells, and bit 0 of the metal revision moves to its high tie.
      - ``frames`` with a misframed CU straight before and after a framed CU that has candidates outside the window; ``reset_core`` and ``reset_apb``
+
+The 1.1 GHz speed grade
+-----------------------
+
+The plan of the speed grade was reviewed from the specification, the plan and the released design before its layout began.
+The review first worked a 1.2 GHz grade through, and its findings set the grade at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Open items beside a locked bench
+     - With the bench locked and no list of open items beside it, the grade's first missed item could not be listed, and every run would read FAIL rather than OPEN.
+     - high
+     - The list of open items is ``tb/pending``, and a locked row lets the project list any item while work goes on. The sign-off reads one list, so ``signoff/pending`` is gone.
+     - ``signoff run --only lock`` in CI
+   * - Lane arithmetic in the delay stages
+     - The 16-tall total goes from s7 straight to the compare, so an adder moved past s7 puts the winner register at cycle 12 and a resident 16x16 search at 276 cycles, against 275 at the ports of release 1.2. At 833 ps every arithmetic stage would have to lose 16 to 90 ps with no stage to give.
+     - high
+     - No stage is added or moved. The grade runs at 909 ps, where the review estimated that s4 needed about 14 ps and s3 about 2 ps, within reach of cell choice, sizing and placement.
+     - Stage table of each run; latency assertion in the RTL and the bench's ``latency`` run
+   * - One-cycle port paths
+     - The 500 ps input budget is absolute. At 833 ps about 213 ps remain for the decision and descriptor paths through the history update and the descriptor queue, which need about 315 ps in RVT cells and 220 ps with SLVT, and their registers cannot move because the bench checks the ready timing and the base read in the next cycle.
+     - high
+     - The grade runs at 909 ps, where about 289 ps remain. Release 1.2's routed database was timed under the grade's constraints before any layout, and the failing paths were listed by class.
+     - ``runs/ports-1.rst`` and the class table of each run; the sign-off's port budgets
+   * - Drop at the higher clock
+     - The integration notes give the encoder's grid 1.57% of the supply. With 10 to 20% more current in the block and in the encoder's grid, a block drop that only meets 3% leaves the sum over 3%.
+     - high
+     - The grade keeps its static drop within the block's share of 1.43% at its higher current, and the integration notes give its current and drop.
+     - IR figure of the grade's sign-off; integration notes
+   * - Lock check of the earlier releases
+     - Releases 1.0 to 1.2 are rebuilt from their commits, which hold the older bench and lack the grade's limits, so their lock check fails beside the new locked files.
+     - medium
+     - The README says so beside the table of releases, from a lock check of commit b2c26c7, and run ``metal-3`` shows the rest of those rebuilds.
+     - ``runs/ports-1.rst``
+   * - Starting utilization
+     - The floorplan check holds the starting utilization to 54% in the fixed outline, which release 1.2 filled to 54.0%, so a larger synthesized netlist fails it.
+     - note
+     - The speed comes from cell choice, sizing and placement. The first synthesis at 909 ps, at the 1.0 GHz grade's derate, gave 6,331.2 um2 and a start of 54.3%; at the layout's own derate it gave 6,226.9 um2 and 53.97%.
+     - Floorplan check of each run
