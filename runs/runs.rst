@@ -32,6 +32,8 @@ route-6     GDS, whole sign-off          +77.0     0          +5.2       0      
 metal-1     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-1.rst``
 metal-2     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-2.rst``
 metal-3     both releases rebuilt        +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-3.rst``
+ports-1     release 1.2 at 1.1 GHz       -8.8      ..         +3.8       ..        ..              42,025        7,584               ``ports-1.rst``
+grade-1     GDS, whole sign-off          +24.4     0          +2.3       0         0               44,006        7,755               ``grade-1.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
@@ -39,3 +41,4 @@ The trial rows give the flow's own figures at 4 or 8 threads, and the whole sign
 metal-1, metal-2 and metal-3 are release 1.2's change in metal alone on the database of route-6, with the whole sign-off of ``signoff/umve_eco.toml``; the router routed the touched nets alone, so no overflow is given.
 metal-3 also ran ``make signoff-base``, release 1.1's own sign-off with ``signoff/umve.toml``, on the same machine.
 The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks and fan-out wires, before any repair.
+ports-1     release 1.2 at 1.1 GHz       -8.8      ..         +3.8       ..        ..              42,025        7,584               ``ports-1.rst``
