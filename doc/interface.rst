@@ -11,7 +11,7 @@ Ports
 =================  =====  =========  ==============================================
 Port               Dir    Width      Description
 =================  =====  =========  ==============================================
-``clk``            in     1          core clock, 1.0 GHz
+``clk``            in     1          core clock, 1.1 GHz (1.0 GHz up to release 1.2)
 ``rst_n``          in     1          core reset, active low, asynchronous assertion
 ``pclk``           in     1          APB clock, 100 MHz, unrelated to ``clk``
 ``preset_n``       in     1          APB reset, active low

@@ -4,7 +4,7 @@ Caserta-UMVE specification
 Caserta-UMVE searches the UMVE and AMVR offsets of one coding unit (CU) at a time for one pipe of an 8K AVS3 broadcast encoder.
 It holds the interpolated reference planes and the source samples of the next CU while it searches the current one, costs 65 candidates by 4x4 Hadamard SATD plus a rate term, and returns the winner to mode decision.
 The encoder has four such engines, one per pipe, and each is one flat instance of the block ``umve``.
-It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros.
+It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros, and release 1.3 is its 1.1 GHz speed grade, the same function at 909 ps in the same outline and pins.
 
 The ports, field layouts, register map and reset behaviour are in the interface description, Caserta-UMVE interface.
 This document gives the function bit-exactly, then the architecture, the clocks and the floorplan, and derives their sizes.
@@ -230,8 +230,8 @@ History list timing
 ~~~~~~~~~~~~~~~~~~~
 
 A decision updates the history list at the edge where it is accepted, so a CU waiting for it can read its bases in the next cycle.
-The decision arrives 500 ps into the cycle.
-After 30 ps of uncertainty, the register's setup time and 5% derate, about 380 ps remain for the compare of the 32-bit vector with the stored list and snapshot entries and the shift.
+The decision arrives 500 ps into the cycle, which is 1.0 ns long, or 909 ps in the 1.1 GHz grade.
+After 30 ps of uncertainty, the register's setup time and 5% derate, about 380 ps remain at 1.0 GHz, and about 289 ps at 1.1 GHz, for the compare of the 32-bit vector with the stored list and snapshot entries and the shift.
 The list therefore sits beside the ``dec_`` pins.
 
 Clocks, resets and crossings
@@ -240,7 +240,7 @@ Clocks, resets and crossings
 ============  =========  ===========================================================
 Clock         Period     Use
 ============  =========  ===========================================================
-``clk``       1.0 ns     the engine, at SS (0.63 V, 100 C)
+``clk``       0.909 ns   the engine, at SS (0.63 V, 100 C), in the 1.1 GHz grade; 1.0 ns in releases 1.0 to 1.2
 ``pclk``      10 ns      the APB registers, asynchronous to ``clk``
 ============  =========  ===========================================================
 
@@ -293,9 +293,9 @@ The spare flops hang on the ungated branches of their clock's tree.
 ``make views`` lists every spare cell with its place and clock.
 
 Release 1.2 is the first such fix: ``INVALID_COUNT`` stops counting the candidates of a misframed CU, as the interface description specifies for metal revision 1.
-The frozen sources stay those of release 1.1, and the change's RTL, model and testbench are patches that the build applies to a copy.
 One inverter and one AO22 of a spare cluster among the control logic AND the invalid-candidate strobe with the CU's framing, and bit 0 of the metal revision moves to its high tie.
-The change keeps every cell, place, pin and clock-tree wire of release 1.1, routes only the nets whose pins changed, and keeps their wiring above M4, so that only the masks M1 to M4 and V1 to V3 change (``runs/metal-1.rst``).
+The change kept every cell, place, pin and clock-tree wire of release 1.1, routed only the nets whose pins changed, and kept their wiring above M4, so that only the masks M1 to M4 and V1 to V3 changed (``runs/metal-1.rst``).
+The sources now carry that change in the RTL itself, bit 0 of the metal revision included, and the 1.1 GHz grade is laid out from them anew with all 400 spare cells free.
 
 Floorplan
 ---------
