@@ -87,7 +87,8 @@ set tap_distance 25
 
 # Power grid
 # M8 runs parallel to M6, so each M8 strap lies over an M6 strap of its net and joins it by a via stack.
-# With M6 pairs at 5.4 um, an M8 pitch of 16.2 puts VSS half a pitch (8.1 um) after VDD, on M6's VSS strap.
+# M9 crosses them at a pitch of 16.2 um, which puts VSS half a pitch (8.1 um) after VDD, and its straps
+# are the pins that the top's grid lands on.
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
@@ -98,13 +99,24 @@ set mesh_width 1.6
 set mesh_pitch 16.2
 set mesh_offset [expr {$m6_offset + $m6_width / 2 - $mesh_width / 2}]
 
-# M7 straps run under the M9 straps and join M6 to M8 where they cross. A stack of vias along parallel
-# M6 and M8 straps broke the deck's V6 spacing and its 640 nm limit on the width of M7, so M7 carries
-# straps of its own, 0.544 um wide, as few as the mesh.
+# M7 straps join M6 to M8 where they cross. A stack of vias along parallel M6 and M8 straps broke the
+# deck's V6 spacing and its 640 nm limit on the width of M7, so M7 carries straps of its own, 0.544 um wide.
 set m7_width 0.544
 set m7_offset [expr {$mesh_offset + ($mesh_width - $m7_width) / 2}]
+
+# M7 and M8 stand at the M6 pitch, so that M8 lies over every M6 strap and a via stack joins each M6, M7
+# and M8 crossing of a net. At the M9 pitch, grade-1 read its worst drop at the source buffer, 1.49% on
+# VDD and 1.57% on VSS, where one M7 strap a net fed the whole macro: VDD's ran 4 to 5 um along M7 to the
+# M6 straps, and VSS's M7 lay 6.7 um from the macro's centre. With M7 and M8 at 5.4 um and the M5 straps
+# below, pi-1 read 0.97% on VDD and 0.78% on VSS, 0.57% and 0.64% at the source buffer. The M8 straps keep
+# 1.1 um apart, over the deck's 1.0 um for wide M8.
+set m7_pitch $m6_pitch
+set m8_pitch $m6_pitch
+
+# M5 straps cross each SRAM's M4 supply pins. At 2.7 um the pins carried the macro's current up to 2 um
+# sideways to a strap, so they stand at half that.
 set bank_strap_width 0.12
-set bank_strap_pitch 2.7
+set bank_strap_pitch 1.35
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
