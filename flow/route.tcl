@@ -131,9 +131,9 @@ for {set level 0} {$level < $decap_clock_levels} {incr level} {
 }
 puts "decap: $clock_tiles more tiles for the clock tree's upper levels"
 
-# Add the tiles where the column alignment and the source array hold most cells
+# Add the tiles where one group of units holds most cells
 array set tile_cells {}
-array set tile_unit_cells {}
+array set tile_group_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq $tap_master} {
@@ -142,18 +142,25 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set key [expr {$x / $tile}],[expr {$y / $tile}]
     incr tile_cells($key)
-    if {[regexp $decap_unit_pattern [string map [list "\\" ""] [$inst getName]]]} {
-        incr tile_unit_cells($key)
+    set name [string map [list "\\" ""] [$inst getName]]
+    foreach {group pattern} $decap_unit_groups {
+        if {[regexp $pattern $name]} {
+            incr tile_group_cells($group,$key)
+            break
+        }
     }
 }
-set unit_tiles 0
-foreach key [array names tile_unit_cells] {
-    if {![dict exists $hot $key] && $tile_unit_cells($key) >= $decap_unit_share * $tile_cells($key)} {
-        dict set hot $key 1
-        incr unit_tiles
+foreach {group pattern} $decap_unit_groups {
+    set unit_tiles 0
+    foreach key [array names tile_cells] {
+        if {![dict exists $hot $key] && [info exists tile_group_cells($group,$key)]
+            && $tile_group_cells($group,$key) >= $decap_unit_share * $tile_cells($key)} {
+            dict set hot $key 1
+            incr unit_tiles
+        }
     }
+    puts "decap: $unit_tiles more tiles where the $group units hold most cells"
 }
-puts "decap: $unit_tiles more tiles where the column alignment and the source array hold most cells"
 
 # Find the free sites of each row
 array set row_cells {}

@@ -225,10 +225,17 @@ set decap_reserve 4
 # The tiles of the clock tree's first levels from each port take decap as well, whatever their cells draw.
 set decap_clock_levels 4
 
-# So do the tiles where the column alignment and the source array hold at least half the cells. Their
-# registers and muxes move with the data, which the default activity understates: by route-5's workload
-# power 11 alignment tiles and 3 source array tiles lay above the block's mean, and 3 of them had decap.
-set decap_unit_pattern {^u_datapath\.(pair\[\d+\]|u_source_array)\.}
+# So do the tiles where one group of units holds at least half the cells. The column alignment's and the
+# source array's registers and muxes move with the data, which the default activity understates: by
+# route-5's workload power 11 alignment tiles and 3 source array tiles lay above the block's mean, and 3 of
+# them had decap. The control units step with every candidate. By grade-1's workload power control led 11
+# tiles above the mean and 5 had decap, while the flow's power put the other 6 at 0.47 to 0.99 of the mean,
+# no higher than control's cooler tiles, so no threshold on it finds them. With this group pi-1 gave decap
+# to 9 of the 10 tiles that control led, with 23 tiles more and 17,742 decap cells against 14,638.
+set decap_unit_groups {
+    alignment {^u_datapath\.(pair\[\d+\]|u_source_array)\.}
+    control {^(u_issue|u_cand_gen|u_history|u_datapath\.u_accumulate|u_desc_queue|u_result_queue|u_counters|u_source_ctrl)\.}
+}
 set decap_unit_share 0.5
 set decap_sizes {DECAPx10 22 DECAPx6 14 DECAPx4 10 DECAPx2 6 DECAPx1 4}
 set decap_masters {}
