@@ -32,6 +32,7 @@ route-6     GDS, whole sign-off          +77.0     0          +5.2       0      
 metal-1     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-1.rst``
 metal-2     metal change, sign-off       +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-2.rst``
 metal-3     both releases rebuilt        +77.0     0          +5.2       ..        0               42,025        7,584               ``metal-3.rst``
+pi-1        GDS, grid and IR checks      +15.2     0          +5.1       0         0               43,494        7,723               ``pi-1.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
