@@ -187,7 +187,7 @@ Pipeline registers carry their cycle in their names (``s3_``, for example), and 
 Stage arrivals
 ~~~~~~~~~~~~~~
 
-Every arithmetic stage's worst arrival in the routed design must lie within 150 ps (15% of the period) of every other's.
+Every arithmetic stage's worst arrival in the routed design must lie within 15% of the period of every other's, 136 ps in the 1.1 GHz grade and 150 ps at 1.0 GHz.
 Stages 8 to 10 only delay the total and the candidate's fields and are checked to be plain register copies instead.
 The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include about 350 ps of clock tree.
 
@@ -200,22 +200,22 @@ Before the rate add moved to the compare stage, that stage arrived 180 ps before
 ========  ==========  =========  ==========
 Stage     Kind        Registers  Arrival ps
 ========  ==========  =========  ==========
-s2        arithmetic  768        1119.7
-s3        arithmetic  896        1181.2
-s4        arithmetic  1024       1193.0
-s5        arithmetic  304        1180.4
-s6        arithmetic  129        1157.8
-s7        arithmetic  82         1128.0
-s8        delay       80         755.1
-s9        delay       80         755.4
-s10       delay       57         494.1
-s11       arithmetic  63         1107.9
+s2        arithmetic  768        1042.5
+s3        arithmetic  896        1092.4
+s4        arithmetic  1024       1103.2
+s5        arithmetic  304        1092.2
+s6        arithmetic  129        1096.5
+s7        arithmetic  82         1047.5
+s8        delay       80         670.1
+s9        delay       80         673.1
+s10       delay       57         488.0
+s11       arithmetic  63         1099.1
 ========  ==========  =========  ==========
 
-The table is that of the closing run route-6 of release 1.1, with the sign-off's extracted wires, and its spread is 85.2 ps, from the compare stage to s4 (route-4 of release 1.0 spread 139.4 ps).
-Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed the earliest stage at 1045 to 1115 ps over every trial since its rate add, while the lane stages move with the placement and the repair's settings.
+The table is that of the grade's closing run grade-3, with the sign-off's extracted wires, and its spread is 60.7 ps, from s2 to s4 (release 1.1's route-6 spread 85.2 ps at 1.0 GHz, and release 1.0's route-4 139.4 ps).
+Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed among the earliest stages at 1.0 GHz since its rate add, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
-With the lane stages repaired apart, three trials spread them over 79.0 to 116.2 ps on the flow's own wires, and route-6 over 85.2 ps on the sign-off's.
+With the lane stages repaired apart, three trials at 1.0 GHz spread them over 79.0 to 116.2 ps on the flow's own wires, and the grade's two layouts over 65.4 and 60.7 ps on the sign-off's.
 
 Throughput
 ~~~~~~~~~~
@@ -349,22 +349,25 @@ Power grid
 Layer      Use
 =========  ===========================================================================
 M1, M2     followpin rails along the rows
-M5         straps, 0.12 um at 5.4 um, and straps at 2.7 um over each bank's M4 stripes
+M5         straps, 0.12 um at 5.4 um, and straps at 1.35 um over each SRAM's M4 stripes
 M6         straps, 0.288 um at 5.4 um
-M7         straps, 0.544 um under the M9 straps, joining M6 to M8 where they cross
-M8, M9     mesh of 1.6 um straps at 16.2 um over the whole L, block supply pins on M9
+M7         straps, 0.544 um at 5.4 um, joining M6 to M8 where they cross
+M8         1.6 um straps at 5.4 um over the whole L, each over an M6 strap of its net
+M9         1.6 um straps at 16.2 um over the whole L, the block's supply pins
 =========  ===========================================================================
 
-The M7 straps run under the M9 straps and join M6 and M8 where they cross, with via arrays whose cut pitch keeps 45 nm between cuts.
-For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW, and the limit is 3% of the supply per rail.
+Each crossing of an M6, M7 and M8 strap of one net is a via stack, with via arrays whose cut pitch keeps 45 nm between cuts.
+For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW at 1.0 GHz, 6.6 mW and 3.3 mW in the 1.1 GHz grade, and the limit is 3% of the supply per rail.
+The integration notes leave 1.57% of it to the encoder's grid, so the block keeps its own drop within 1.43%, a goal of the grade's sign-off.
+Release 1.2's grid, with M7 and M8 at the M9 pitch and M5 at 2.7 um over the SRAMs, read 1.57% on VSS at the grade's current, over the source buffer, where one M7 strap a net fed the whole macro; the grade's grid reads 0.97% (``runs/pi-1.rst``).
 
 Decoupling
 ~~~~~~~~~~
 
 The kit's decap cells fill free row space before detailed routing, so that the router sees them, where the switching current is highest.
 The flow estimates each cell's power at the default activity, sums it over tiles of 8.64 um, and fills the free sites of every tile that draws at least the block's mean power per um2 of row, which in this design are mostly those of the SATD lanes.
-The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw, and so do the tiles where the column alignment and the source array hold at least half the cells, because their registers and muxes move with the data more than the default activity gives them.
-By the sign-off's power of each cell on the workload, 88 of the 121 tiles at or above the mean hold decap, among them 63 of the lanes' 67 and 10 of the column alignment's 12 (``scripts/decap_cover.py``, ``runs/decap-1.rst``).
+The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw, and so do the tiles where the column alignment and the source array, or the control units, hold at least half the cells, because their registers move with the data and the candidates more than the default activity gives them.
+By the sign-off's power of each cell on the workload, 91 of the grade's 119 tiles at or above the mean hold decap, among them 62 of the lanes' 70, all 8 of the column alignment's and 9 of control's 10 (``scripts/decap_cover.py``, ``runs/pi-1.rst``).
 Each gap keeps four sites free at its end for the cells that the ECO stage adds or sizes up, and a decap cell takes the threshold-voltage flavor of the cell on its left.
 Filler cells fill the rest after routing.
 
@@ -374,13 +377,13 @@ At the typical corner a DECAPx10 holds 5.36 fF between the rails, 16.7 fF per um
 =========================================  ==========================================================================================
 Figure                                     Value
 =========================================  ==========================================================================================
-Decap cells                                15,623 cells, 2,998.8 um2 (DECAPx10 5,603, x6 2,418, x4 1,926, x2 3,297, x1 2,379)
-Their capacitance, from the table          47.3 pF at TT, 41.1 pF at SS, 56.2 pF at FF
-Charge switched per cycle, standard cells  27.8 pC (19.5 mW dynamic, 39.7 pF switched)
-Charge switched per cycle, whole block     135.7 pC (95.0 mW dynamic, 193.8 pF switched)
+Decap cells                                17,742 cells, 3,409.8 um2 (DECAPx10 6,252, x6 2,988, x4 2,182, x2 3,695, x1 2,625)
+Their capacitance, from the table          53.9 pF at TT, 46.8 pF at SS, 64.0 pF at FF
+Charge switched per cycle, standard cells  28.6 pC (22.0 mW dynamic, 40.8 pF switched)
+Charge switched per cycle, whole block     136.3 pC (104.9 mW dynamic, 194.7 pF switched)
 =========================================  ==========================================================================================
 
-The decap figures are those of ``route-6``, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.0 GHz).
+The decap figures are those of the grade's closing run grade-3, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.1 GHz).
 It is an estimate that counts short-circuit current as switched charge and takes the SRAMs' power from their views and the specification's budgets.
-The decap thus adds about 1.2 times the capacitance that the standard cells switch in one cycle, and a quarter of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
+The decap thus adds about 1.3 times the capacitance that the standard cells switch in one cycle, and a quarter of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
 No dynamic drop is measured: the drop analysis is static, and the kit gives no current waveforms for its cells.
