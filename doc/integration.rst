@@ -3,8 +3,8 @@ Integration notes
 
 The encoder instantiates four copies of ``umve``, one per pipe.
 Each copy is a hard macro with an L-shaped outline, and the interpolation engine of the same pipe sits in its north-east notch.
-Every figure below comes from the closing run ``route-6`` of release 1.1 (``runs/route-6.rst``) unless another run is named.
-Release 1.2 changes the metal layers alone, and its closing run ``metal-2`` (``runs/metal-2.rst``) gave the same timing, power and views figures.
+These notes are for release 1.3, the 1.1 GHz speed grade, which runs the function of release 1.2 at 909 ps in the same outline, with the same pins in the same places.
+Every figure below comes from the grade's closing run ``grade-3`` (``runs/grade-3.rst``) unless another run is named.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -23,27 +23,27 @@ The table below gives each group of pins with its edge, layers and span, measure
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, unrelated to each other.
+``clk`` runs at 1.1 GHz (909 ps) and ``pclk`` at 100 MHz, unrelated to each other.
 The block's port budgets count from the mean arrival of its own registers, so your tree should deliver ``clk`` to the block's pin early by the block's insertion delay.
-The timing models carry it as the clock-tree path of each clock pin, for a rising edge at the pin's input slew from 0 to 318 ps:
+The timing models carry it as the clock-tree path of each clock pin, for a rising edge at the pin's input slew from 0 to 320 ps:
 
 =========  ================  ===================  ===================
 Clock      Corner            Shortest path, ps    Longest path, ps
 =========  ================  ===================  ===================
-``clk``    SS                161 to 220           364 to 423
-``clk``    FF                95 to 123            197 to 226
-``pclk``   SS                97 to 134            113 to 178
-``pclk``   FF                52 to 67             61 to 95
+``clk``    SS                190 to 261           375 to 445
+``clk``    FF                113 to 149           199 to 235
+``pclk``   SS                132 to 200           147 to 217
+``pclk``   FF                70 to 104            78 to 113
 =========  ================  ===================  ===================
 
 The shortest ``clk`` paths end at the SRAMs' clock buffers, which are fed early for the SRAMs' hold.
 Leave at least 8 ps of hold uncertainty on both clocks at the top, as the block does, because the models' checks leave the uncertainty to you.
-The block's own worst hold slack is +5.2 ps at FF and +14.6 ps at SS.
+The block's own worst hold slack is +3.9 ps at FF and +21.8 ps at SS, and its worst setup slack +11.3 ps at SS.
 
 Timing views and the exceptions at the ports
 --------------------------------------------
 
-``make views`` writes the views of release 1.2 into ``build/flow/metal/final/views/``, and ``make base-views`` those of release 1.1 into ``build/flow/final/views/``: the LEF abstract, Liberty models of the functional and the scan shift mode at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
+``make views`` writes the grade's views into ``build/flow/final/views/``: the LEF abstract, Liberty models of the functional and the scan shift mode at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded, the netlist, SPEF at both corners, the SDC of each mode and the stage-arrival table.
 The functional models ``umve_ss.lib`` and ``umve_ff.lib`` are written from ``umve_model.sdc``, the functional constraints without driving cells and without the exceptions that name ports, since the model writer would drop some of them and half-keep others.
 You must therefore set these exceptions at the top yourself:
 
@@ -54,7 +54,7 @@ You must therefore set these exceptions at the top yourself:
    * - Exception in the block
      - What the model gives
      - What the top must set
-   * - ``rst_n`` and ``preset_n``: maximum delay 1 ns, no hold check
+   * - ``rst_n`` and ``preset_n``: maximum delay 909 ps, no hold check
      - setup and hold arcs against the clock at the pin, and no through arcs
      - a maximum delay from the reset source to each pin, and a false hold path, as the resets assert asynchronously
    * - ``scan_in``: maximum delay 5 ns, no hold check
@@ -63,7 +63,7 @@ You must therefore set these exceptions at the top yourself:
    * - ``scan_out``: maximum delay 5 ns, no hold check
      - clock-to-output arcs
      - the same, with the next element of the chain
-   * - ``clk`` to ``pclk`` and back: maximum delay 1 ns
+   * - ``clk`` to ``pclk`` and back: maximum delay 909 ps
      - nothing, as every crossing is inside the block
      - nothing for the block; declare the clocks unrelated
    * - ``scan_mode`` and ``scan_en``: held at 0
@@ -80,18 +80,18 @@ They are written from ``umve_shift_model.sdc``, which is derived from the shift 
 Their cell is ``umve``, as in the functional models, so that your instance links to the library of whichever mode you time.
 Read the models of one mode in a session, because with both loaded a timer can take the cell's pins from one library and its delays from the other.
 
-The shift models give the following arcs for the scan and reset pins, as worst values over the pins and edges:
+The shift models give the following arcs for the scan and reset pins, as worst values over the pins and edges at the smallest slew and load of their tables:
 
 ==============================  ================================  ======================  ======================
 Pins                            Arcs                              SS, ps                  FF, ps
 ==============================  ================================  ======================  ======================
-``scan_in[0]`` to ``[14]``      setup and hold against ``clk``    -6.9 and 330.1          -21.1 and 177.9
-``scan_in[15]``                 setup and hold against ``pclk``   -34.3 and 95.5          -23.4 and 54.8
-``scan_out[0]`` to ``[14]``     clock-to-output from ``clk``      504.4 to 741.7          250.2 to 387.8
-``scan_out[15]``                clock-to-output from ``pclk``     302.6 to 354.3          151.2 to 173.8
-``rst_n``                       setup and hold against ``clk``    338.1 and 191.4         176.0 and 107.6
-``preset_n``                    setup and hold against ``pclk``   328.3 and 89.4          156.9 and 47.9
-``rst_n`` to 69 outputs         combinational                     205.8 to 407.2          121.0 to 233.5
+``scan_in[0]`` to ``[14]``      setup and hold against ``clk``    -37.4 and 320.7         -34.8 and 172.8
+``scan_in[15]``                 setup and hold against ``pclk``   -69.1 and 132.8         -41.2 and 74.8
+``scan_out[0]`` to ``[14]``     clock-to-output from ``clk``      536.7 to 693.8          267.6 to 354.6
+``scan_out[15]``                clock-to-output from ``pclk``     378.3 to 402.2          184.5 to 192.2
+``rst_n``                       setup and hold against ``clk``    468.5 and 179.5         238.9 and 104.0
+``preset_n``                    setup and hold against ``pclk``   366.4 and 135.9         177.9 and 72.3
+``rst_n`` to 69 outputs         combinational                     291.0 to 415.8          152.9 to 223.3
 ``scan_en`` and ``scan_mode``   none, as both are held at 1       -                       -
 ==============================  ================================  ======================  ======================
 
@@ -106,11 +106,8 @@ Comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` compares every arc of the models of both modes with the block's own timing of its netlist and SPEF at both corners, each mode under its model constraints, and the LEF with the GDS.
-At ``route-6`` every arc was within 2 ps of the block or tighter for the top.
-Four hold arcs of ``dec_data[34]`` ask 3.5 to 6.8 ps more of you than the block's own timing, in both modes; at ``route-4`` eight arcs of ``plane_valid``, ``dec_data[34]`` and ``dec_valid`` did, by 3.5 to 6.4 ps.
-The model writer times each input with the synchronized resets at rest, and where two inputs of a gate then carry the same port's signal, they are timed as switching together, which shortens the early path to ``u_history.snapshot_valid[0]`` and ``[1]`` (and at ``route-4`` to ``u_plane_gather.row_count[0]``).
-That is how the block runs once out of reset, and the tighter arcs are safe for you, so keep them.
-The run record *Views: shift-mode models and the tight hold arcs* gives the paths.
+At ``grade-3`` every arc of both modes was within 0.7 ps of the block's own timing at both corners, and none was tighter for the top by more than that.
+Where the model writer times two inputs of a gate that carry one port's signal as switching together, as it did at ``route-4`` and ``route-6`` for a few hold arcs of ``dec_data[34]``, the model asks more of the top than the block needs, which is safe, and the check allows up to 7 ps of it.
 
 Resets
 ------
@@ -151,13 +148,13 @@ Each group's clusters sit at the centres of its cells, so they are densest along
 The spare flops are in the scan chains, so a fix that uses one as a register keeps it testable; take its output from ``QN`` and leave its scan connections as they are.
 To use a spare input, cut it from the cluster's tie net and connect it to the new net.
 
-``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1 and 0x0000_0101 in release 1.2.
-Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low``, and the unconnected ``u_apb.u_revision.u_bitN_high`` stands beside it, at most 0.6 um away.
-A metal fix sets its new revision by moving each changed bit's net from the low tie's output to the high tie's; release 1.2 moved bit 0.
+``REVISION`` at APB offset 0x18 reads 0x0000_0101 in the grade, as in release 1.2, since both carry the same function.
+Tell the grades apart by the name of the hand-off, never by ``REVISION``, and a later fix in the metal layers is made to both under one new metal revision.
+Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low``, except bit 0, which release 1.2 moved to ``u_apb.u_revision.u_bitN_high``, and the unconnected tie of each pair stands beside the driving one.
+A metal fix sets its new revision by moving each changed bit's net from one tie's output to the other's.
 
-Release 1.2 used ``spare_20_1_inv`` and ``spare_20_7_ao22`` of cluster 20, among the control logic, to qualify the invalid-candidate strobe with the CU's framing (``runs/metal-1.rst``).
-Its ``spares.txt`` marks those two cells used, and the other 398 stay free, among them every spare flop.
-The change touched only the masks M1 to M4 and V1 to V3.
+Release 1.2 used two spare cells of its own layout for its change in metal.
+The grade carries that change in its RTL, so all 400 of its spare cells are free.
 
 Power
 -----
@@ -165,14 +162,17 @@ Power
 =====================================  ==============================================================
 Figure                                 Value
 =====================================  ==============================================================
-Power on the sustained workload        96.1 mW at the typical corner, 76.6 mW of it in the SRAMs, an estimate
-Leakage                                1.2 mW at the typical corner
-Static drop inside the block           1.43% of the supply (10.0 mV) on the worse rail
+Power on the sustained workload        106.2 mW at the typical corner, 84.1 mW of it in the SRAMs, an estimate
+Supply current                         152 mA at 0.7 V on that workload
+Leakage                                1.2 mW at the typical corner, 95% of it in the SRAMs
+Static drop inside the block           0.97% of the supply (6.8 mV) on the worse rail, VDD
 Share left to the top's grid           1.57% of the supply per rail
 =====================================  ==============================================================
 
 The limit is 3% of the supply per rail for the block and the chip's grid together, since their drops add, so your grid may take at most 1.57%.
-The block's drop was measured with each plane bank at 6 mW and the source buffer at 3 mW and the block fed over its M9 pins.
+The grade draws about 10% more than release 1.2 (96.1 mW), and its grid was strengthened so that its drop stays within the 1.43% that the block keeps: M7 and M8 straps stand at 5.4 um for each net and M5 straps at 1.35 um over the SRAMs (``runs/pi-1.rst``).
+The block's drop was measured with each plane bank at 6.6 mW and the source buffer at 3.3 mW, scaled with the clock from the specification's 6 mW and 3 mW, and the block fed over its M9 pins.
+The M9 straps and supply pins are those of release 1.2, so your grid joins the grade as it joins release 1.2.
 
 The notch
 ---------
