@@ -36,6 +36,7 @@ ports-1     release 1.2 at 1.1 GHz       -8.8      ..         +3.8       ..     
 grade-1     GDS, whole sign-off          +24.4     0          +2.3       0         0               44,006        7,755               ``grade-1.rst``
 pi-1        GDS, grid and IR checks      +15.2     0          +5.1       0         0               43,494        7,723               ``pi-1.rst``
 grade-2     GDS, whole sign-off          +11.3     0          +3.9       0         0               43,494        7,723               ``grade-2.rst``
+grade-3     clean build, release run     +11.3     0          +3.9       0         0               43,494        7,723               ``grade-3.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
