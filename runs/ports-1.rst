@@ -23,7 +23,18 @@ SRAM inputs                         +232.7      +141.7      0              ``rea
 Core outputs                        +110.3      +19.3       0              ``u_reset_sync.second_stage`` to ``dec_ready``
 ==================================  ==========  ==========  =============  ======================================================
 
-Only the class of the descriptor and decision inputs fails, by 8.8 ps at 34 ends, all of them paths from ``cu_data``, ``dec_valid`` and ``dec_data`` through the descriptor queue and the history update to ``dec_ready``, ``read_pending`` and the list registers.
+Only the class of the descriptor and decision inputs fails, by 8.8 ps at 34 ends, and these are every failing end of the block:
+
+======================================================  ==================  ===============
+Ends                                                    Worst start         Slack ps
+======================================================  ==================  ===============
+``u_desc_queue.dec_ready``                              ``cu_data[8]``      -8.8
+``u_desc_queue.read_pending``                           ``cu_data[8]``      -8.6
+``u_history.list[32]`` to ``[63]``, 30 of the 32         ``dec_data[30]``    -7.4 to -0.2
+``u_desc_queue.applied_count[7]`` and ``[6]``           ``dec_valid``       -5.1 and -0.6
+======================================================  ==================  ===============
+
+The list registers that fail are those of entry 1, whose mux is selected by the compare of the decision's vector with entry 0.
 Every other class keeps time at 909 ps on release 1.2's layout, the lane stages with 23.3 ps.
 The port classes lose the whole 91 ps, as their 400 ps and 500 ps budgets stay in absolute time.
 
