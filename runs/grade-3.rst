@@ -86,4 +86,11 @@ Decap cells                            15,623                  17,742
 
 Power and drop rest on the SRAMs' typical views and the locked budgets, and are estimates.
 The pin table of the integration notes, written again from this layout (``make pin-table PIN_TABLE_RUN=grade-3``), is unchanged but for its header: the grade keeps release 1.2's outline, pin sides, pin order and pin places.
-Not run on the grade: a second DRC draw (the default covers 97 of 484 windows) and any placement seed other than the flow's.
+The DRC deck draws 97 of the die's 484 windows at a time, and a second draw on the same layout, ``signoff run signoff/umve_1100.toml --only drc --seed 2``, passed as well:
+
+::
+
+    PASS  drc          3 of 3 items passed, 394 s
+            note: the deck ran on 97 of the die's 484 windows; --seed draws others
+
+Not run on the grade: any placement seed other than the flow's, and DRC on the windows that neither draw held.
