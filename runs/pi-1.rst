@@ -1,6 +1,12 @@
 Power grid and control decap of the 1.1 GHz grade
 =================================================
 
+.. image:: pi-1-physical.png
+   :width: 400
+   :alt: Layout of pi-1 with the logic in grey, the decap cells and the spare clusters
+
+The picture shows pi-1's layout with the logic in grey and the decap cells standing out, drawn by ``scripts/unit_picture.py --physical``; its DEF is byte for byte that of ``grade-2``.
+
 The 1.1 GHz grade draws 106 mW on the sustained workload at the typical corner, about 10% more than release 1.1, and the integration notes leave the block 1.43% of the supply on each rail.
 The grade's first layout, ``grade-1``, read 1.49% on VDD and 1.57% on VSS (sign-off folder ``build/signoff/ir-1``), both at the source buffer ``u_source_ram.u_ram``, which draws 6.4 mW in 16.7 by 21.6 um.
 

@@ -1,6 +1,12 @@
 Release 1.2 timed at 1.1 GHz
 ============================
 
+.. image:: metal-1-block.png
+   :width: 400
+   :alt: Release 1.2's routed layout, which this run timed
+
+The layout timed here is release 1.2's, drawn in ``metal-1.rst``.
+
 Before any layout of the 1.1 GHz grade, release 1.2's routed database was rebuilt and timed under the grade's constraints, to find which paths lose the 91 ps.
 A clean checkout of commit b2c26c7 with an empty build folder ran ``make finish`` and ``make change-finish`` at 8 threads.
 Its release 1.1 and release 1.2 DEF files came out byte for byte as those of run ``metal-3``.
