@@ -319,6 +319,8 @@ module umve #(
   // Plane banks: bank 2c+h holds row class c and columns 12h to 12h+11
   umve_plane_bank u_bank0 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[0]),
     .write (bank_write[0]),
     .addr  (bank_addr[0]),
@@ -328,6 +330,8 @@ module umve #(
 
   umve_plane_bank u_bank1 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[0]),
     .write (bank_write[0]),
     .addr  (bank_addr[0]),
@@ -337,6 +341,8 @@ module umve #(
 
   umve_plane_bank u_bank2 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[1]),
     .write (bank_write[1]),
     .addr  (bank_addr[1]),
@@ -346,6 +352,8 @@ module umve #(
 
   umve_plane_bank u_bank3 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[1]),
     .write (bank_write[1]),
     .addr  (bank_addr[1]),
@@ -355,6 +363,8 @@ module umve #(
 
   umve_plane_bank u_bank4 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[2]),
     .write (bank_write[2]),
     .addr  (bank_addr[2]),
@@ -364,6 +374,8 @@ module umve #(
 
   umve_plane_bank u_bank5 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[2]),
     .write (bank_write[2]),
     .addr  (bank_addr[2]),
@@ -373,6 +385,8 @@ module umve #(
 
   umve_plane_bank u_bank6 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[3]),
     .write (bank_write[3]),
     .addr  (bank_addr[3]),
@@ -382,6 +396,8 @@ module umve #(
 
   umve_plane_bank u_bank7 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (bank_enable[3]),
     .write (bank_write[3]),
     .addr  (bank_addr[3]),
@@ -392,6 +408,8 @@ module umve #(
   // Source buffer and its control
   umve_source_ram u_source_ram (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .enable (source_ram_enable),
     .write (source_ram_write),
     .addr  (source_ram_addr),

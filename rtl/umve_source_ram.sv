@@ -2,6 +2,8 @@
 
 module umve_source_ram (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  addr,
@@ -14,8 +16,18 @@ module umve_source_ram (
   logic [63:0] read_word;
   // verilator lint_on UNUSEDSIGNAL
 
+  // Clock the macro only in cycles that read or write it
+  logic ram_clk;
+
+  umve_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable | rst),
+    .test_enable (scan_en),
+    .clk_gated   (ram_clk)
+  );
+
   fakeram7_128x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
