@@ -5,6 +5,9 @@ module umve_accumulate #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
+  input  logic issue_valid,
+  input  logic [9:0] valid,
   input  logic issue_start,
   input  logic issue_costed,
   input  logic issue_cu_first,
@@ -30,6 +33,21 @@ module umve_accumulate #(
     logic [31:0] vector;
   } candidate_t;
 
+  // Gate each stage's clock with the valid of the stage that feeds it
+  logic [10:0] stage_enable;
+  logic [10:0] stage_clk;
+
+  assign stage_enable = {valid, issue_valid};
+
+  for (genvar stage = 0; stage <= 10; stage++) begin : stage_gate
+    umve_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage] | rst),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk[stage])
+    );
+  end
+
   // Carry the candidate to the compare stage
   candidate_t s0_candidate;
   candidate_t s1_candidate;
@@ -43,23 +61,54 @@ module umve_accumulate #(
   candidate_t s9_candidate;
   candidate_t s10_candidate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s0_candidate <= '{costed: issue_costed, cu_first: issue_cu_first, cu_last: issue_cu_last,
                       index: issue_index, rate: issue_rate, vector: issue_vector};
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     s1_candidate <= s0_candidate;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     s2_candidate <= s1_candidate;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     s3_candidate <= s2_candidate;
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
     s4_candidate <= s3_candidate;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
     s5_candidate <= s4_candidate;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
     s6_candidate <= s5_candidate;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
     s7_candidate <= s6_candidate;
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
     s8_candidate <= s7_candidate;
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
     s9_candidate <= s8_candidate;
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
     s10_candidate <= s9_candidate;
   end
 
   // Add the lanes of a row group to the total, starting from zero
-  // Each copy of the first flag clears half of the fed-back total.
+  // Each copy of the first flag clears half of the fed-back total. A candidate's row groups issue in
+  // consecutive cycles, so the total that is fed back is always the previous row group's.
   logic [21:0] preload;
   logic [21:0] s7_total;
   logic [21:0] s8_total;
@@ -70,9 +119,15 @@ module umve_accumulate #(
     preload[21:11] = s6_first_copy1 ? 11'd0 : s7_total[21:11];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     s7_total <= preload + 22'(s6_half[0]) + 22'(s6_half[1]) + 22'(s6_half[2]) + 22'(s6_half[3]);
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
     s8_total <= s7_total;
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
     s9_total <= s8_total;
   end
 
@@ -119,7 +174,16 @@ module umve_accumulate #(
     better = {cost, s10_candidate.index} < {s11_best_cost, s11_best_index};
   end
 
-  always_ff @(posedge clk) begin
+  logic best_clk;
+
+  umve_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (update | rst),
+    .test_enable (scan_en),
+    .clk_gated   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (update) begin
       if (s10_candidate.cu_first || better) begin
         s11_best_cost <= cost;

@@ -2,6 +2,10 @@
 
 module umve_align (
   input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic issue_valid,
+  input  logic s0_valid,
   input  logic [8:0] shift,
   input  logic [1:0][119:0] bank_rdata,
   output logic [15:0][9:0] s1_row
@@ -15,8 +19,16 @@ module umve_align (
   logic [8:0] s0_shift_copy3;
   logic [8:0] s0_shift_copy4;
   logic [8:0] s0_shift_copy5;
+  logic s0_clk;
 
-  always_ff @(posedge clk) begin
+  umve_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (issue_valid | rst),
+    .test_enable (scan_en),
+    .clk_gated   (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
     s0_shift_copy0 <= shift;
     s0_shift_copy1 <= shift;
     s0_shift_copy2 <= shift;
@@ -40,7 +52,16 @@ module umve_align (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s1_clk;
+
+  umve_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_valid | rst),
+    .test_enable (scan_en),
+    .clk_gated   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_row <= aligned;
   end
 

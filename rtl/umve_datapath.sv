@@ -98,6 +98,28 @@ module umve_datapath #(
     end
   end
 
+  // Stage the row-group valid, which opens the stage clock gates
+  // The data stages load only behind a valid row group. The first, finish and lane enable flags stay
+  // on the free clock, because they clear by loading in every cycle.
+  logic [9:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[8:0], issue_valid};
+    end
+  end
+
+  logic s0_clk;
+
+  umve_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (issue_valid | rst),
+    .test_enable (scan_en),
+    .clk_gated   (s0_clk)
+  );
+
   // Stage the other row-group fields
   logic s0_first;
   logic s1_first;
@@ -126,9 +148,6 @@ module umve_datapath #(
     s5_first <= s4_first;
     s6_first_copy0 <= s5_first;
     s6_first_copy1 <= s5_first;
-    s0_group <= issue_group;
-    s0_wide <= issue_wide;
-    s0_rotate <= issue_rotate;
     s0_lane_enable <= lane_enable;
     s1_lane_enable <= s0_lane_enable;
     s2_lane_enable <= s1_lane_enable;
@@ -137,12 +156,22 @@ module umve_datapath #(
     s5_lane_enable <= s4_lane_enable;
   end
 
+  always_ff @(posedge s0_clk) begin
+    s0_group <= issue_group;
+    s0_wide <= issue_wide;
+    s0_rotate <= issue_rotate;
+  end
+
   // Align the columns beside each bank pair
   logic [3:0][15:0][9:0] s1_row;
 
   for (genvar c = 0; c < 4; c++) begin : pair
     umve_align u_align (
       .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .issue_valid(issue_valid),
+      .s0_valid(valid[0]),
       .shift(shift),
       .bank_rdata(bank_rdata[2*c+1:2*c]),
       .s1_row(s1_row[c])
@@ -164,6 +193,7 @@ module umve_datapath #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .s0_valid(valid[0]),
     .src_write(src_write),
     .src_word(src_word),
     .src_wdata(src_wdata),
@@ -184,6 +214,9 @@ module umve_datapath #(
 
     umve_row_rotate u_row_rotate (
       .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .s0_valid(valid[0]),
       .rotate(rotate),
       .class_rows(class_rows),
       .rows(prediction)
@@ -191,6 +224,9 @@ module umve_datapath #(
 
     umve_satd_lane u_satd_lane (
       .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .valid(valid[5:1]),
       .source(source[lane]),
       .prediction(prediction),
       .s5_enable(s5_lane_enable[lane]),
@@ -204,6 +240,9 @@ module umve_datapath #(
   ) u_accumulate (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
+    .issue_valid(issue_valid),
+    .valid(valid[9:0]),
     .issue_start(issue_valid && issue_first),
     .issue_costed(issue_costed),
     .issue_cu_first(issue_cu_first),

@@ -2,6 +2,9 @@
 
 module umve_row_rotate (
   input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic s0_valid,
   input  logic [3:0] rotate,
   input  logic [3:0][3:0][9:0] class_rows,
   output logic [3:0][3:0][9:0] rows
@@ -15,8 +18,16 @@ module umve_row_rotate (
   logic [3:0] s1_rotate_copy3;
   logic [3:0] s1_rotate_copy4;
   logic [3:0] s1_rotate_copy5;
+  logic s1_clk;
 
-  always_ff @(posedge clk) begin
+  umve_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_valid | rst),
+    .test_enable (scan_en),
+    .clk_gated   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_rotate_copy0 <= rotate;
     s1_rotate_copy1 <= rotate;
     s1_rotate_copy2 <= rotate;

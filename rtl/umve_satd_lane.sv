@@ -2,16 +2,31 @@
 
 module umve_satd_lane (
   input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [5:1] valid,
   input  logic [15:0][9:0] source,
   input  logic [15:0][9:0] prediction,
   input  logic s5_enable,
   output logic [16:0] s6_half
 );
 
+  // Gate each stage's clock with the valid of the stage that feeds it
+  logic [6:2] stage_clk;
+
+  for (genvar stage = 2; stage <= 6; stage++) begin : stage_gate
+    umve_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid[stage-1] | rst),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk[stage])
+    );
+  end
+
   // Subtract the prediction
   logic [15:0][10:0] s2_difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int i = 0; i < 16; i++) begin
       s2_difference[i] <= {1'b0, source[i]} - {1'b0, prediction[i]};
     end
@@ -38,7 +53,7 @@ module umve_satd_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_horizontal <= horizontal;
   end
 
@@ -63,7 +78,7 @@ module umve_satd_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_coefficient <= vertical;
   end
 
@@ -86,7 +101,7 @@ module umve_satd_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     s5_partial <= partial;
   end
 
@@ -95,7 +110,8 @@ module umve_satd_lane (
 
   assign half = 17'(s5_partial[0]) + 17'(s5_partial[1]) + 17'(s5_partial[2]) + 17'(s5_partial[3]);
 
-  always_ff @(posedge clk) begin
+  // Load zero on a disabled lane, which a gate left shut would instead hold at a wide CU's last half
+  always_ff @(posedge stage_clk[6]) begin
     s6_half <= s5_enable ? half : '0;
   end
 

@@ -4,6 +4,7 @@ module umve_source_array (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic s0_valid,
   input  logic src_write,
   input  logic [5:0] src_word,
   input  logic [59:0] src_wdata,
@@ -46,8 +47,16 @@ module umve_source_array (
     logic [7:0] s1_select_copy3;
     logic [7:0] s1_select_copy4;
     logic [7:0] s1_select_copy5;
+    logic s1_clk;
 
-    always_ff @(posedge clk) begin
+    umve_clock_gate u_s1_gate (
+      .clk         (clk),
+      .enable      (s0_valid | rst),
+      .test_enable (scan_en),
+      .clk_gated   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
       s1_select_copy0 <= select;
       s1_select_copy1 <= select;
       s1_select_copy2 <= select;
