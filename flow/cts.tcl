@@ -27,18 +27,32 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Take the SRAMs off the clock
+# Take the SRAMs and their clock gates off the clock
 # The tree builder would put them on a macro tree of their own, clocked well before the registers, which
-# costs hold buffers at every SRAM input. They are hung on the register tree once it stands.
+# costs hold buffers at every SRAM input. Each SRAM's wrapper gates its clock, so the gate's clock input
+# is taken off, and gate and SRAM are hung on the register tree once it stands.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend srams [list $inst [$pin getNet]]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gated [[$inst findITerm clk] getNet]
+    set gate ""
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    set input [$gate findITerm CLK]
+    lappend srams [list $inst $gate [$input getNet]]
+    $gate setDoNotTouch 0
+    $input disconnect
+    $gate setDoNotTouch 1
 }
-puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+puts "cts: [llength $srams] SRAM clock gates taken off the tree"
 
 # Build the trees
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
@@ -213,11 +227,12 @@ foreach name [lsort -unique $unread] {
 puts "cts: scan chains change clock leaf $changes_after times, against $changes_before in placement order"
 
 # Hang each SRAM on the register tree
-# Each SRAM gets its own buffer at its clock pin, fed from the nearest leaf or from as far up the tree as
-# gives its inputs sram_hold_slack of hold at the fast corner, because they ask 50 ps of hold and have
-# setup slack to spare. Tied straight to a leaf, its 25 fF pin slowed that leaf's registers by 30 ps. The
-# feed climbs no higher than it must, since its wire to the SRAM loads a trunk of the tree: fed from the
-# trunks, the banks made the registers 41 ps later on average at the fast corner.
+# Each SRAM's gate and a buffer after it are placed at its clock pin, and the gate is fed from the nearest
+# leaf or from as far up the tree as gives the SRAM's inputs sram_hold_slack of hold at the fast corner,
+# because they ask 50 ps of hold and have setup slack to spare. Tied straight to a leaf, an SRAM's 25 fF
+# pin slowed that leaf's registers by 30 ps. The feed climbs no higher than it must, since its wire loads
+# a trunk of the tree: fed from the trunks, the banks made the registers 41 ps later on average at the
+# fast corner.
 
 # Tell whether a net is reached from the port through buffers alone, with no clock gate or inverter
 proc from_port {net port} {
@@ -272,12 +287,26 @@ proc input_hold {inst} {
     return $worst
 }
 
+# Move a dont-touch cell's pin to another net
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
 # Find the leaf nearest each SRAM's clock pin
 estimate_parasitics -placement
 set leaves_of {}
 foreach sram $srams {
-    lassign $sram inst net
-    set port [[lindex [$net getBTerms] 0] getName]
+    lassign $sram inst gate net
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+        error "cts: the clock of [$gate getName] came from no port"
+    }
+    set port [[lindex $bterms 0] getName]
     if {![dict exists $leaves_of $port]} {
         dict set leaves_of $port [leaf_drivers $port]
     }
@@ -294,28 +323,32 @@ foreach sram $srams {
         }
     }
 
-    # Place the SRAM's own buffer at its clock pin, fed from the leaf
+    # Place the gate and the SRAM's own buffer after it at its clock pin, fed from the leaf
     set name "sram_[string map {. _} [$inst getName]]"
+    $gate setLocation [expr {int($px)}] [expr {int($py)}]
+    $gate setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_$name]
     $buffer setLocation [expr {int($px)}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED
+    set gated [$pin getNet]
     set sram_net [odb::dbNet_create $block clknet_$name]
     $sram_net setSigType CLOCK
-    set feed [[$leaf findITerm Y] getNet]
-    [$buffer findITerm A] connect $feed
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
+    set feed [[$leaf findITerm Y] getNet]
+    reconnect [$gate findITerm CLK] $feed
     estimate_parasitics -placement
 
-    # Climb the tree until the SRAM's inputs meet hold by sram_hold_slack
+    # Climb the tree until the SRAM's inputs meet hold by sram_hold_slack, measured through the gate
     while {[input_hold $inst] < $sram_hold_slack && [llength [$feed getBTerms]] == 0} {
         set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        reconnect [$gate findITerm CLK] $feed
         estimate_parasitics -placement
     }
-    puts [format "cts: %s clocked from %s, near %s, with %.1f ps of hold at its inputs" [$inst getName] [$feed getName] \
-        [$leaf getName] [input_hold $inst]]
+    puts [format "cts: %s clocked through %s from %s, near %s, with %.1f ps of hold at its inputs" [$inst getName] \
+        [$gate getName] [$feed getName] [$leaf getName] [input_hold $inst]]
 }
 # Hang each clock gate's test enable on the nearest first-level buffer of the scan_en tree
 # The tree builder moves clock gates to their registers, far from where placement had them when the

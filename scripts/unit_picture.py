@@ -19,7 +19,7 @@ UNITS = [
     ("Bank wrappers", "#fff0c8", [r"u_bank\d+\."], None),
     ("Column alignment", "#3cb44b", [r"u_datapath\.pair\[\d+\]\.u_align\."], None),
     ("Rotation, source select", "#9b4dff", [r"u_datapath\.lane_block\[\d+\]\.u_row_rotate\.",
-                                            r"u_datapath\.[^.]+$"], None),
+                                            r"u_datapath\.[^.]+$", r"u_datapath\.u_s0_gate\."], None),
     ("SATD lane 0", "#1e56c8", [r"u_datapath\.lane_block\[0\]\.u_satd_lane\."], "0"),
     ("SATD lane 1", "#4f8ff0", [r"u_datapath\.lane_block\[1\]\.u_satd_lane\."], "1"),
     ("SATD lane 2", "#86c0ff", [r"u_datapath\.lane_block\[2\]\.u_satd_lane\."], "2"),
