@@ -254,7 +254,7 @@ for {set round 1} {$round <= $eco_rounds && [open_count $items]} {incr round} {
     lassign [slack_misses ff min $eco_hold_limit] worst ff_hold
     if {$ss_hold + $ff_hold} {
         unset_dont_use [get_lib_cells $hold_delay_cells]
-        repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+        repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
         set_dont_use [get_lib_cells $hold_delay_cells]
     }
 

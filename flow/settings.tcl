@@ -47,9 +47,11 @@ set synth_effort medium
 
 # Synthesis builds against this late cell derate. At 1.0 GHz it was 1.15, 10% over the layout's, for the
 # scan flops and the wires that its estimate misses. At 909 ps that grew the lanes by 122 um2 and started
-# the floorplan at 54.3% of the L, over the specification's 54%. At the layout's own 1.05 the netlist keeps
-# release 1.2's size (53.97%), and the layout finds the speed by cell choice and sizing.
-set synth_late_derate 1.05
+# the floorplan at 54.3% of the L, over the specification's 54%. At the layout's own 1.05 the netlist kept
+# release 1.2's size (53.97%), and the layout found the speed by cell choice and sizing. The clock gates of
+# release 1.4 took that netlist to 6,304.9 um2 and 54.2%, of which the 58 new gates are about 20 um2 and
+# the rest came from the lanes being mapped for speed, so synthesis now aims at 1.02 (6,225.6 um2, 54.0%).
+set synth_late_derate 1.02
 
 # Floorplan
 # The core is an L, a square of side S less its north-east quadrant, filled to 54% by cells and macros.
@@ -158,9 +160,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 
 # The SRAMs are clocked early enough to give their inputs this much hold at the fast corner, in ps, so
-# that repair adds no delay cells there. It is the hold margin and 5 ps more, since hold at the SRAMs'
-# inputs on the global routes read up to 2.6 ps more than sign-off's.
-set sram_hold_slack 10
+# that repair adds no delay cells there. At 10 ps, the hold margin and 5 ps more, grade-3's sign-off read
+# +3.9 ps at a bank's write data, so it is now the ECO's hold limit and 7 ps more.
+set sram_hold_slack 14
 set sram_clock_buffer BUFx16f_ASAP7_75t_R
 
 # Timing repair
@@ -263,11 +265,14 @@ proc remove_filler_cells {} {
 }
 
 # ECO
-# An end is open below these slacks, in ps. Setup repair then aims eco_setup_margin further, because
-# aimed at the limit itself it left an end 0.1 ps short, and hold repair aims at hold_margin.
-set eco_setup_limit 0
-set eco_hold_limit 0
+# An end is open below these slacks, in ps. They stand 3 ps above release 1.3's sign-off slacks (setup
+# +11.3 ps at SS, hold +3.9 ps at FF), which later releases keep, since the flow's hold at the fast corner
+# read up to 2.9 ps above sign-off's near the margin. Setup repair then aims eco_setup_margin further,
+# because aimed at the limit itself it left an end 0.1 ps short, and hold repair aims at eco_hold_margin.
+set eco_setup_limit 14.3
+set eco_hold_limit 6.9
 set eco_setup_margin 5
+set eco_hold_margin 8
 
 # Setup repair on the routed design sizes up, swaps flavors and buffers, and rebuilds no logic.
 set eco_setup_moves sizeup,vt_swap,buffer
