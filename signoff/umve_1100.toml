@@ -98,6 +98,14 @@ command = "make -f Makefile.checks equiv"
 says = "equiv: FAIL, the checker ended with exit 1"
 needs = ["build/flow/place/umve.def"]
 
+# The SRAM clock check on the routed layout, with one bank's clock pin moved to its gate's input
+[[fault]]
+name = "bank_clock_ungated"
+build = '''perl -0777 -pi -e 's/ \( u_bank3\.u_ram clk \)//; my ($net) = /^    - (\S+)[^;]*?\( u_bank3\.u_clock_gate\.u_icg CLK \)/ms; s/^(    - \Q$net\E )/$1( u_bank3.u_ram clk ) /m' build/flow/final/umve.def'''
+command = "make -f Makefile.checks check-sram-gates CHECK_DEF=build/flow/final/umve.def"
+says = "u_bank3.u_ram: its clock passes 0 gates"
+needs = ["build/flow/final/umve.def"]
+
 [[fault]]
 name = "constraint_on_a_missing_port"
 build = "sed -i 's/get_ports res_ready\\]/get_ports res_redy]/' constraints/umve_func.sdc"
@@ -164,3 +172,18 @@ reason = "the core reset enters its own two-flop synchronizer; the scan-mode byp
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.43
+
+# Release 1.4 brings the grade's workload power back to release 1.2's 96.1 mW at 1.0 GHz, the envelope
+# that the encoder's four search pipes were planned with, without giving up release 1.3's timing margins
+# (setup +11.3 ps at SS, hold +3.9 ps at FF).
+[[goal]]
+figure = "power_mw"
+max = 96.1
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0113
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0039
