@@ -34,6 +34,12 @@ module idle_gap_monitor #(
     return $sformatf("%0dx%0d", wide ? 16 : 8, tall ? 16 : 8);
   endfunction
 
+  // Spell the flag as a string, since a conditional of two literals pads the shorter one
+  function automatic string costed_name(bit costed);
+    if (costed) return "costed";
+    return "not costed";
+  endfunction
+
   always @(posedge clk) begin
     if (rst !== 1'b0) begin
       tall_ended = 1'b0;
@@ -62,7 +68,7 @@ module idle_gap_monitor #(
             if (occurrences == 1 || idle_cycles < gap_low) gap_low = idle_cycles;
             if (idle_cycles > gap_high) gap_high = idle_cycles;
             $display("[%0t] idle_gap: %s CU ended with candidate 64 %s, %0d idle cycles, then an 8x8 CU",
-                     $realtime, shape_name(tall_wide, 1'b1), tall_costed ? "costed" : "not costed", idle_cycles);
+                     $realtime, shape_name(tall_wide, 1'b1), costed_name(tall_costed), idle_cycles);
           end
         end
       end
