@@ -133,6 +133,19 @@ module gate_monitor #(
       $error("gate_monitor: %s %s, %s %b, rst %b", gate_name(index), text, feed_name(index), feed[index], rst);
   endfunction
 
+  // Name the edge after each one-cycle core reset
+  // Assertions that sample their antecedent at the reset edge, where rst is still high, and read rst in
+  // disable iff once it has fallen, can fail falsely at this edge.
+  bit rst_one_edge_ago = 1'b0;
+  bit rst_two_edges_ago = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && rst_one_edge_ago && !rst_two_edges_ago)
+      $display("gate_monitor: one-cycle core reset, followed by the edge at %0t", $realtime);
+    rst_two_edges_ago = rst_one_edge_ago;
+    rst_one_edge_ago = rst === 1'b1;
+  end
+
   // Compare each opening with its gate's rule at the rising edge
   always @(posedge clk) begin
     if (rst === 1'b1) armed = 1'b1;
