@@ -231,14 +231,16 @@ module umve_history (
   endfunction
 
   // Check that one accepted decision updates the list in exactly one cycle
+  // The sampled reset stands in the antecedent as well, because disable iff reads rst after the edge, and
+  // at the end of a one-cycle reset the check would otherwise start from a state that the reset clears.
   list_update_in_one_cycle: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    dec_accept |=> visible(list, list_valid) == $past(reference_update(list, list_valid, snapshot, snapshot_valid, vector, inter, clear, restore))
+    !rst && dec_accept |=> visible(list, list_valid) == $past(reference_update(list, list_valid, snapshot, snapshot_valid, vector, inter, clear, restore))
   );
 
   snapshot_update_in_one_cycle: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    dec_accept && save |=> visible(snapshot, snapshot_valid) == $past(visible(list, list_valid))
+    !rst && dec_accept && save |=> visible(snapshot, snapshot_valid) == $past(visible(list, list_valid))
   );
 
   base_read_apart_from_decision: assert property (

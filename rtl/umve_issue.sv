@@ -243,9 +243,11 @@ module umve_issue (
     start |-> !cand_valid && !issue_valid
   );
 
+  // The sampled reset stands in the antecedent as well, because disable iff reads rst after the edge, and
+  // at the end of a one-cycle reset the check would otherwise start from a state that the reset clears.
   row_groups_back_to_back: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    issue_valid && !issue_last |=> issue_valid && issue_group == $past(issue_group) + 2'd1
+    !rst && issue_valid && !issue_last |=> issue_valid && issue_group == $past(issue_group) + 2'd1
   );
 
 endmodule

@@ -90,9 +90,11 @@ module umve_result_queue (
     win_valid |-> !(entry_valid && !take_output)
   );
 
+  // The sampled reset stands in the antecedent as well, because disable iff reads rst after the edge, and
+  // at the end of a one-cycle reset the check would otherwise start from a state that the reset clears.
   result_holds_while_stalled: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    res_valid && !res_ready |=> res_valid && $stable(res_data)
+    !rst && res_valid && !res_ready |=> res_valid && $stable(res_data)
   );
 
 endmodule
