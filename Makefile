@@ -31,7 +31,7 @@ early: $(PLACE_DEF)
 
 # The whole flow from a clean build, the sign-off and the project's own checks on the final layout
 SIGNOFF_OUT = build/signoff/umve_1100
-FINAL_CHECKS = check-floorplan check-slvt check-sram-gates check-fanout check-stages check-scan check-xprop equiv check-views check-leakage
+FINAL_CHECKS = check-floorplan check-slvt check-sram-gates check-fanout check-stages check-scan check-xprop check-idle-gap check-gates equiv check-views check-leakage
 
 signoff:
 	rm -rf $(FLOW_DIR)
