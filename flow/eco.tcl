@@ -49,7 +49,7 @@ set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_
 set rules [file join $platform_dir rcx_patterns.rules]
 set_extraction_rules_file $rules
 proc extract_routed {} {
-    global rules stage_dir top
+    global rules stage_dir top slew_margin slew_limit
     set spef [file join $stage_dir $top.spef]
     extract_parasitics -ext_model_file $rules {*}$::extract_fault_options
     write_spef $spef
@@ -57,6 +57,13 @@ proc extract_routed {} {
         read_spef -corner $corner $spef
     }
     file delete $spef
+
+    # Read the constraints again, so that the port budgets count from the mean clock arrival on these wires
+    # Read before extraction, the budgets took a reference register whose arrival sat off the mean once the
+    # wires were extracted, and the flow read hold at the input ports up to 5.5 ps above the sign-off's.
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_design]
 }
 
 # Give the worst slack at one corner and the count of ends below the limit
@@ -136,8 +143,8 @@ proc open_count {items} {
 extract_routed
 set before [open_items before]
 
-# Pass the routed design through when nothing is open
-if {[open_count $before] == 0} {
+# Pass the routed design through when nothing is open and no power is to be recovered
+if {[open_count $before] == 0 && $eco_recover_power == 0} {
     puts "eco: nothing to do, the routed database goes through unchanged"
     # Date the copies now, since a copy keeps its source's date and make would take the step for stale
     foreach suffix {odb def} {
@@ -232,11 +239,36 @@ remove_filler_cells
 lassign [snapshot] routed_masters
 set items $before
 set rerouted {}
-for {set round 1} {$round <= $eco_rounds && [open_count $items]} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ([open_count $items] || ($round == 1 && $eco_recover_power))} {incr round} {
     if {$round > 1} {
         remove_filler_cells
     }
     lassign [snapshot] masters places pins
+
+    # Give the setup slack beyond eco_recover_margin back as smaller cells, outside the lane stages' cones
+    # The lane stages are repaired to stand near the lighter stages, and sized down they would stretch the
+    # stage spread again, so every cell in their fan-in is kept as it is.
+    if {$round == 1 && $eco_recover_power} {
+        set lane_inputs {}
+        foreach register [all_registers -cells] {
+            if {[regexp $recover_keep_pattern [get_full_name $register]]} {
+                lappend lane_inputs [get_pins [get_full_name $register]/D]
+            }
+        }
+        set lane_cone {}
+        foreach cell [get_fanin -to $lane_inputs -flat -only_cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+                lappend lane_cone $inst
+                $inst setDoNotTouch 1
+            }
+        }
+        puts "eco: [llength $lane_cone] cells in the lane stages' cones kept from power recovery"
+        repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+        foreach inst $lane_cone {
+            $inst setDoNotTouch 0
+        }
+    }
 
     # Repair limits and setup on the extracted wires
     global_route -start_incremental

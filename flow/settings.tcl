@@ -277,6 +277,13 @@ set eco_hold_margin 8
 # Setup repair on the routed design sizes up, swaps flavors and buffers, and rebuilds no logic.
 set eco_setup_moves sizeup,vt_swap,buffer
 
+# Power recovery on the routed design sizes down the cells outside the lane stages' cones on every path
+# with setup slack beyond eco_recover_margin, in ps, which keeps 10 ps above the ECO's own limit for the
+# wires that the new cells' moves bring. A share of 0 turns it off.
+set eco_recover_power 100
+set eco_recover_margin 25
+set recover_keep_pattern {^u_datapath\.(lane_block\[\d\]\.u_satd_lane\.s[2-6]_|u_accumulate\.s7_total)}
+
 # New and resized cells are legalized among locked neighbours and may move this far, in um.
 set eco_max_displacement 10
 
