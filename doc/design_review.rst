@@ -150,3 +150,56 @@ The review first worked a 1.2 GHz grade through, and its findings set the grade 
      - note
      - The speed comes from cell choice, sizing and placement. The first synthesis at 909 ps, at the 1.0 GHz grade's derate, gave 6,331.2 um2 and a start of 54.3%; at the layout's own derate it gave 6,226.9 um2 and 53.97%.
      - Floorplan check of each run
+
+Power recovery of the speed grade
+---------------------------------
+
+The plan to bring the 1.1 GHz grade's workload power back to 96.1 mW was reviewed from the specification, the plan and the released grade.
+The review recomputed the budget: 56.1 mW of the SRAMs' figure is the fixed budget that the sign-off adds to each instance, and the nine SRAM clock pins took 26.6 mW at 1.1 GHz.
+The RTL change was then reviewed once more, from its written description and the RTL, before it was written.
+It was worked through an 8x8 CU after a 16-tall one with an idle gap, a write slot between two candidates, back-to-back CUs, a core reset in mid-search, the source buffer's copy reads, scan shift and capture, and the first cycle after reset, and no functional fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Stage gates on the data valid
+     - With stage gates enabled by the stage before's data valid, ``s7_finish_tall_copy0`` loads 1 after the last row group of candidate 64 and the accumulator's gate stays shut through the idle cycles before the next CU. ``update`` then stays high, ``s11_done`` stays 1, and the result queue pushes the same winner every cycle. A lane gated by its lane enable keeps the last 16-wide halves into a following 8x8 CU.
+     - high
+     - An ungated valid pipeline runs from issue to the compare and gates only data registers (row, lane stages, totals, candidate fields, copies). ``s6_half`` loads on the row-group valid and loads zero on a disabled lane. The first, finish, lane-enable and done flags stay ungated.
+     - The bench, bit-exact; ``make check-idle-gap``, which counts a 16-tall last candidate, over 40 idle cycles and an 8x8 CU in the runs ``shapes`` and ``window`` and fails on an RTL copy whose finish flag holds through idle cycles
+   * - SRAM gates and the clock tree step
+     - The tree step took each SRAM clock pin off the tree, read the clock port from the pin's net and hung the macro on a buffer from the nearest leaf. Behind a gate that net has no port, so the step stops, and a step patched to bypass the gate saves nothing. Where the gate stays, about 20 ps more insertion at FF turns the +3.9 ps hold at a bank's write data into about -16 ps.
+     - high
+     - The tree step takes each SRAM's gate off the tree, places it where the SRAM's clock buffer stood with the buffer after it, and climbs the tree through the gate until the SRAM's inputs have 14 ps of hold. SRAM input hold is set at the tree, not by delay cells on the write data.
+     - ``make check-sram-gates`` on the final layout (fault ``bank_clock_ungated``); hold at FF in the sign-off; SRAM clock power in each run's unit table
+   * - Source buffer gate enable
+     - The source buffer's ``ce_in`` is ``in_valid`` or ``copy_read``, and ``copy_read`` is combinational. A gate enabled by the register ``in_valid`` stays shut in the 43 copy reads of each CU, so the source array copies a stale word and every cost is wrong.
+     - medium
+     - The source buffer's gate takes the same net as ``ce_in``, timed as a gate enable at 909 ps. The plane banks' gates take the registered bank enable, aligned with the macro's edge.
+     - The bench, bit-exact, with the memory models' counts of enabled cycles against the traffic
+   * - Sizing recovery and the stage spread
+     - Threshold recovery saves at most 0.05 mW (all cells leak 60.2 uW), and lanes sized down to a 10 ps margin undo the repair that keeps them near the lighter stages (release 1.0's spread was 139.4 ps and the window is 136 ps).
+     - medium
+     - Power recovery after routing sizes down only cells outside the fan-in of the lane stages and the lane sum, and keeps 25 ps of setup slack.
+     - Stage check on the routed database
+   * - Slack floors
+     - The plan's floors of +10 ps setup and +3 ps hold lie below the released +11.3 ps and +3.9 ps, and the flow's hold at FF read up to 2.9 ps above the sign-off's near the margin.
+     - note
+     - Power is not bought with timing margin. The sign-off's worst setup at SS and hold at FF are goals at release 1.3's figures, and the ECO stage takes ends below +14.3 ps setup or +6.9 ps hold as open.
+     - Goals ``setup_slack_ns`` and ``hold_slack_ns`` in the sign-off
+   * - Gate openings not checked
+     - The bench counts the new gates' openings only as other gates, which it prints but never compares, and the memory models count ``ce_in`` at their own clock edges, so a gate whose enable is tied high passes every run and loses the saving.
+     - medium
+     - A monitor bound into the RTL compares every opening of each new gate with the enable that its stage or macro calls for.
+     - ``make check-gates``
+   * - Register counts
+     - The candidate fields are 57 bits, not 58, and the first flags are ``s0_first`` to ``s5_first`` with ``s6_first_copy0`` and ``s6_first_copy1``.
+     - note
+     - The specification's clocking section gives the gated registers with their counts.
+     - None, a correction of the documents

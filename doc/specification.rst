@@ -253,6 +253,59 @@ Events (the error flags) cross as a four-phase request and acknowledge whose res
 A toggle is not used, because a reset of its source alone would look like an event.
 Counters cross as a snapshot under such a handshake.
 
+Clock gating
+------------
+
+Every clock gate is an ICG cell behind the ``umve_clock_gate`` wrapper.
+Its test enable is ``scan_en``, and its enable is ORed with the domain's synchronized reset, so the reset reaches every register behind it.
+The control units gate their registers by their own load conditions (the source words, the descriptor slots, the history list, the result queue and the candidate generator).
+Release 1.4 adds 58 gates for the workload's power, listed below.
+
+SRAM gates
+~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock, so that a macro sees an edge only in a cycle that reads or writes it.
+
+=====================  =====  ==================================================================
+Macro                  Gates  Enable
+=====================  =====  ==================================================================
+Plane banks 0 to 7     8      the bank pair's registered ``bank_enable``, which also drives ``ce_in``
+Source buffer          1      ``in_valid`` or ``copy_read``, the same net as ``ce_in``
+=====================  =====  ==================================================================
+
+``copy_read`` is combinational, so the source buffer's gate enable is timed as a gate enable at 909 ps.
+A macro that is not clocked keeps its read data, which is read only in the cycle after a read.
+The clock tree step places each gate at its macro's clock pin, with a BUFx16f after it, and feeds it from the nearest leaf of the register tree or from as far up the tree as gives the macro's inputs 14 ps of hold at the fast corner.
+
+Stage gates
+~~~~~~~~~~~
+
+An ungated valid pipeline runs beside the search pipeline: ``valid[0]`` is loaded from ``issue_valid`` and ``valid[k]`` from ``valid[k-1]``, each reset to 0.
+A data register ``sK_*`` is clocked through a gate whose enable is the valid of the stage that feeds it, so it loads exactly when the issue stage held a row group K cycles before, with the value that it had without the gate.
+
+==========================================================  =========  =========================
+Registers                                                   Flops      Enable
+==========================================================  =========  =========================
+``s0_group``, ``s0_wide``, ``s0_rotate``                    5          ``issue_valid``
+Alignment selects ``s0_shift_copy0`` to ``5``, per pair     4 x 54     ``issue_valid``
+Aligned rows ``s1_row``, per pair                           4 x 160    ``valid[0]``
+Rotation selects ``s1_rotate_copy0`` to ``5``, per lane     4 x 24     ``valid[0]``
+Source selects ``s1_select_copy0`` to ``5``, per lane       4 x 48     ``valid[0]``
+``s2_difference``                                           4 x 176    ``valid[1]``
+``s3_horizontal``                                           4 x 208    ``valid[2]``
+``s4_coefficient``                                          4 x 240    ``valid[3]``
+``s5_partial``                                              4 x 60     ``valid[4]``
+``s6_half``                                                 4 x 17     ``valid[5]``
+Candidate fields ``s0_candidate`` to ``s10_candidate``      11 x 57    ``issue_valid``, ``valid[0]`` to ``valid[9]``
+Totals ``s7_total``, ``s8_total``, ``s9_total``             3 x 22     ``valid[6]`` to ``valid[8]``
+Winner ``s11_best_*``                                       62         ``update``
+==========================================================  =========  =========================
+
+In all, 4,708 flops stand behind 49 stage gates, one for each enable in each unit instance.
+``s6_half`` loads zero on a disabled lane rather than taking the lane enable into its gate, because a lane left shut would keep a 16-wide CU's last half into a following 8x8 CU.
+The first, finish and lane-enable flags, ``s11_done`` and the valid pipeline stay on the free clock, because they clear by loading in every cycle.
+A finish flag behind a gate would stay 1 through the idle cycles after a CU and push its winner again in every cycle.
+
 Test
 ----
 
