@@ -400,11 +400,16 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_corners cts
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners, keeping the port nets as they are
+# Setup repair removed the buffer of src_last and joined the port straight to logic, which the sign-off's
+# electrical check fails, so the nets at the ports are held through the repair.
+set port_nets [get_nets -of_objects [get_ports *]]
+set_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
+unset_dont_touch $port_nets
 
 # Legalize
 detailed_placement

@@ -264,7 +264,10 @@ for {set round 1} {$round <= $eco_rounds && ([open_count $items] || ($round == 1
             }
         }
         puts "eco: [llength $lane_cone] cells in the lane stages' cones kept from power recovery"
+        set port_nets [get_nets -of_objects [get_ports *]]
+        set_dont_touch $port_nets
         repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+        unset_dont_touch $port_nets
         foreach inst $lane_cone {
             $inst setDoNotTouch 0
         }

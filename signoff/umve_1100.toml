@@ -101,7 +101,7 @@ needs = ["build/flow/place/umve.def"]
 # The SRAM clock check on the routed layout, with one bank's clock pin moved to its gate's input
 [[fault]]
 name = "bank_clock_ungated"
-build = '''perl -0777 -pi -e 's/ \( u_bank3\.u_ram clk \)//; my ($net) = /^    - (\S+)[^;]*?\( u_bank3\.u_clock_gate\.u_icg CLK \)/ms; s/^(    - \Q$net\E )/$1( u_bank3.u_ram clk ) /m' build/flow/final/umve.def'''
+build = '''sed -i -e 's/ ( u_bank3\.u_ram clk )//' -e 's/\( ( u_bank3\.u_clock_gate\.u_icg CLK )\)/\1 ( u_bank3.u_ram clk )/' build/flow/final/umve.def'''
 command = "make -f Makefile.checks check-sram-gates CHECK_DEF=build/flow/final/umve.def"
 says = "u_bank3.u_ram: its clock passes 0 gates"
 needs = ["build/flow/final/umve.def"]
