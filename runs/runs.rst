@@ -37,6 +37,10 @@ grade-1     GDS, whole sign-off          +24.4     0          +2.3       0      
 pi-1        GDS, grid and IR checks      +15.2     0          +5.1       0         0               43,494        7,723               ``pi-1.rst``
 grade-2     GDS, whole sign-off          +11.3     0          +3.9       0         0               43,494        7,723               ``grade-2.rst``
 grade-3     clean build, release run     +11.3     0          +3.9       0         0               43,494        7,723               ``grade-3.rst``
+power-1     clean build, power by unit   +11.3     0          +3.9       0         0               43,494        7,723               ``power-1.rst``
+gates-1     GDS, power and slack         +50.4     0          +5.5       0         0               43,008        7,698               ``gates-1.rst``
+recover-1   GDS, power and slack         +26.6     0          +2.2       0         0               42,660        7,603               ``recover-1.rst``
+gates-2     GDS, whole sign-off          +26.0     0          +6.2       0         0               42,678        7,603               ``gates-2.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
@@ -45,3 +49,4 @@ metal-1, metal-2 and metal-3 are release 1.2's change in metal alone on the data
 metal-3 also ran ``make signoff-base``, release 1.1's own sign-off with ``signoff/umve.toml``, on the same machine.
 The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks and fan-out wires, before any repair.
 ports-1 is release 1.2's routed database timed by ``scripts/class_slack.tcl`` under the 1.1 GHz grade's constraints, with the parasitics of run ``metal-3``. From grade-1 on the runs are of the 1.1 GHz grade, timed at 909 ps, and pi-1 ran at 4 threads.
+power-1 rebuilt release 1.3 to measure its power by unit. From gates-1 on the runs carry the clock gates of release 1.4, and gates-1 and recover-1 ran the sign-off's power and slack checks alone.
