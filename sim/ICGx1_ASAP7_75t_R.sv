@@ -29,4 +29,20 @@ module ICGx1_ASAP7_75t_R (
     if (enable_latched) umve_sim_counts::gate_opened(word);
   end
 
+  // Count openings and test enabled cycles for the gating rules
+  int gate;
+
+  initial gate = umve_sim_counts::gating_gate($sformatf("%m"));
+
+  always @(posedge CLK) begin
+    if (enable_latched === 1'b1) umve_sim_counts::gate_opening(gate);
+  end
+
+  // Sample SE in the low phase, while the latch is open, so that the macros see it settled at the edge
+  always @(negedge CLK) begin
+    umve_sim_counts::gate_test_enable(gate, SE === 1'b1);
+  end
+
+  final umve_sim_counts::check_gating();
+
 endmodule

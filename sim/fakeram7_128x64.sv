@@ -30,4 +30,15 @@ module fakeram7_128x64 (
     if (ce_in) umve_sim_counts::source_cycle(we_in);
   end
 
+  // Count edges with ce_in low for the gating rules
+  int macro;
+
+  initial macro = umve_sim_counts::gating_memory($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) umve_sim_counts::memory_idle_edge(macro);
+  end
+
+  final umve_sim_counts::check_gating();
+
 endmodule

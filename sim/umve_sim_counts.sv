@@ -44,6 +44,179 @@ package umve_sim_counts;
     return -1;
   endfunction
 
+  // Clock gating rules, checked once at the end of every run
+  // A random start can open a gate or clock a macro in the cycles before the synchronized reset acts,
+  // so counts that must match may differ by the tolerance.
+  localparam int GATING_TOLERANCE = 2;
+  localparam int STAGE_GROUPS = 11;
+
+  string memory_paths [$];
+  longint memory_idle [$];
+
+  string gate_paths [$];
+  int gate_group [$];
+  longint gate_openings [$];
+  longint gate_test_cycles [$];
+  bit gate_test_enabled [$];
+  int gates_test_enabled = 0;
+
+  bit gating_checked = 0;
+
+  function automatic bit path_has(string path, string name);
+    for (int start = 0; start + name.len() <= path.len(); start++) begin
+      if (path.substr(start, start + name.len() - 1) == name) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Return the enable group of a datapath stage gate, 0 for issue_valid and k + 1 for valid[k], or -1
+  function automatic int stage_group(string path);
+    int stage;
+    if (path_has(path, "u_datapath.u_s0_gate")) return 0;
+    if (path_has(path, "u_align.u_s0_gate")) return 0;
+    if (path_has(path, "u_align.u_s1_gate")) return 1;
+    if (path_has(path, "u_row_rotate.u_s1_gate")) return 1;
+    if (path_has(path, "u_source_array.lane_select[") && path_has(path, "u_s1_gate")) return 1;
+    stage = path_number(path, "u_satd_lane.stage_gate[");
+    if (stage >= 2 && stage <= 6) return stage;
+    stage = path_number(path, "u_accumulate.stage_gate[");
+    if (stage >= 0 && stage < STAGE_GROUPS) return stage;
+    return -1;
+  endfunction
+
+  // Register each macro and gate for the gating rules
+  function automatic int gating_memory(string path);
+    memory_paths.push_back(path);
+    memory_idle.push_back(0);
+    return memory_paths.size() - 1;
+  endfunction
+
+  function automatic int gating_gate(string path);
+    gate_paths.push_back(path);
+    gate_group.push_back(stage_group(path));
+    gate_openings.push_back(0);
+    gate_test_cycles.push_back(0);
+    gate_test_enabled.push_back(0);
+    return gate_paths.size() - 1;
+  endfunction
+
+  // Count a macro edge with ce_in low
+  // Scan shift clocks every macro whatever its ce_in, so an edge while most gates are test enabled is
+  // left out.
+  function automatic void memory_idle_edge(int memory);
+    if (2 * gates_test_enabled > gate_paths.size()) return;
+    memory_idle[memory]++;
+  endfunction
+
+  function automatic void gate_opening(int gate);
+    gate_openings[gate]++;
+  endfunction
+
+  function automatic void gate_test_enable(int gate, bit enabled);
+    if (enabled) gate_test_cycles[gate]++;
+    if (enabled == gate_test_enabled[gate]) return;
+    gate_test_enabled[gate] = enabled;
+    if (enabled) gates_test_enabled++;
+    else gates_test_enabled--;
+  endfunction
+
+  // Flag each count that is off the median of its rule by more than the tolerance
+  function automatic int spread_failures(string rule, string paths [$], longint counts [$], output longint middle,
+                                         output longint spread);
+    longint sorted [$];
+    int failures;
+    middle = 0;
+    spread = 0;
+    if (counts.size() == 0) return 0;
+    sorted = counts;
+    sorted.sort();
+    middle = sorted[sorted.size() / 2];
+    spread = sorted[sorted.size() - 1] - sorted[0];
+    failures = 0;
+    for (int i = 0; i < counts.size(); i++) begin
+      if (counts[i] > middle + GATING_TOLERANCE || counts[i] + GATING_TOLERANCE < middle) begin
+        $error("gating: %s, %s has %0d against %0d", rule, paths[i], counts[i], middle);
+        failures++;
+      end
+    end
+    return failures;
+  endfunction
+
+  function automatic string verdict(int failures);
+    return failures == 0 ? "PASS" : $sformatf("FAIL, %0d off by more than %0d", failures, GATING_TOLERANCE);
+  endfunction
+
+  // Check every rule once
+  function automatic void check_gating();
+    string paths [$];
+    longint counts [$];
+    longint middle;
+    longint spread;
+    longint group_middle [STAGE_GROUPS];
+    int group_size [STAGE_GROUPS];
+    string sizes;
+    string middles;
+    int failures;
+    int rule_failures;
+    int last;
+    int grouped;
+    if (gating_checked) return;
+    gating_checked = 1;
+    failures = 0;
+
+    // Macro edges with ce_in low, which only the reset gives
+    rule_failures = spread_failures("macro edges with ce_in low", memory_paths, memory_idle, middle, spread);
+    $display("gating: macro edges with ce_in low, %0d macros, median %0d, spread %0d, %s", memory_paths.size(),
+             middle, spread, verdict(rule_failures));
+    failures += rule_failures;
+
+    // Openings of the stage gates that share a valid
+    rule_failures = 0;
+    grouped = 0;
+    sizes = "";
+    middles = "";
+    for (int group = 0; group < STAGE_GROUPS; group++) begin
+      paths.delete();
+      counts.delete();
+      for (int gate = 0; gate < gate_paths.size(); gate++) begin
+        if (gate_group[gate] != group) continue;
+        paths.push_back(gate_paths[gate]);
+        counts.push_back(gate_openings[gate]);
+      end
+      rule_failures += spread_failures("stage gate openings", paths, counts, group_middle[group], spread);
+      group_size[group] = paths.size();
+      grouped += paths.size();
+      sizes = {sizes, $sformatf(" %0d", paths.size())};
+      middles = {middles, $sformatf(" %0d", group_middle[group])};
+    end
+    $display("gating: stage gate openings by valid, %0d gates in groups of%s, medians%s, %s", grouped, sizes, middles,
+             verdict(rule_failures));
+    failures += rule_failures;
+
+    // Openings along the valid pipeline, which a later stage can only lose to a reset
+    rule_failures = 0;
+    last = -1;
+    for (int group = 0; group < STAGE_GROUPS; group++) begin
+      if (group_size[group] == 0) continue;
+      if (last >= 0 && group_middle[group] > group_middle[last] + GATING_TOLERANCE) begin
+        $error("gating: stage gates on group %0d open %0d times, more than the %0d of group %0d", group,
+               group_middle[group], group_middle[last], last);
+        rule_failures++;
+      end
+      last = group;
+    end
+    $display("gating: stage gate openings along the pipeline, %s", verdict(rule_failures));
+    failures += rule_failures;
+
+    // Cycles with the test enable high, alike at every gate
+    rule_failures = spread_failures("gate cycles with SE high", gate_paths, gate_test_cycles, middle, spread);
+    $display("gating: gate cycles with SE high, %0d gates, median %0d, spread %0d, %s", gate_paths.size(), middle,
+             spread, verdict(rule_failures));
+    failures += rule_failures;
+
+    if (failures != 0) $error("gating: FAIL, %0d counts break the clock gating rules", failures);
+  endfunction
+
   // Register each instance
   function automatic int plane_bank(string path);
     int bank;
