@@ -32,13 +32,13 @@ module fakeram_256x128 (
     if (ce_in) umve_sim_counts::plane_cycle(bank, we_in);
   end
 
-  // Count edges with ce_in low for the gating rules
+  // Count edges for the gating rules
   int macro;
 
   initial macro = umve_sim_counts::gating_memory($sformatf("%m"));
 
   always @(posedge clk) begin
-    if (ce_in === 1'b0) umve_sim_counts::memory_idle_edge(macro);
+    umve_sim_counts::memory_edge(macro, ce_in === 1'b0, $realtime);
   end
 
   final umve_sim_counts::check_gating();

@@ -52,13 +52,16 @@ package umve_sim_counts;
 
   string memory_paths [$];
   longint memory_idle [$];
+  int memory_state [$];
+  real cycle_time = -1.0;
+  longint reset_cycles = 0;
+  longint split_cycles = 0;
+  string first_split = "";
 
   string gate_paths [$];
   int gate_group [$];
   longint gate_openings [$];
   longint gate_test_cycles [$];
-  bit gate_test_enabled [$];
-  int gates_test_enabled = 0;
 
   bit gating_checked = 0;
 
@@ -88,6 +91,7 @@ package umve_sim_counts;
   function automatic int gating_memory(string path);
     memory_paths.push_back(path);
     memory_idle.push_back(0);
+    memory_state.push_back(0);
     return memory_paths.size() - 1;
   endfunction
 
@@ -96,16 +100,49 @@ package umve_sim_counts;
     gate_group.push_back(stage_group(path));
     gate_openings.push_back(0);
     gate_test_cycles.push_back(0);
-    gate_test_enabled.push_back(0);
     return gate_paths.size() - 1;
   endfunction
 
-  // Count a macro edge with ce_in low
-  // Scan shift clocks every macro whatever its ce_in, so an edge while most gates are test enabled is
-  // left out.
-  function automatic void memory_idle_edge(int memory);
-    if (2 * gates_test_enabled > gate_paths.size()) return;
-    memory_idle[memory]++;
+  // Judge the macro edges of one clock cycle
+  // Every macro gate opens in reset, so a cycle in which some macro sees ce_in low must clock them all.
+  // A macro clocked with ce_in high in a reset cycle is not idle, which is why idle edges are not
+  // compared by count.
+  function automatic void close_cycle();
+    int clocked;
+    int idle;
+    string names;
+    clocked = 0;
+    idle = 0;
+    foreach (memory_state[macro]) begin
+      if (memory_state[macro] != 0) clocked++;
+      if (memory_state[macro] == 2) idle++;
+    end
+    if (idle != 0) reset_cycles++;
+    if (idle != 0 && clocked < memory_state.size()) begin
+      split_cycles++;
+      if (first_split == "") begin
+        names = "";
+        foreach (memory_state[macro]) begin
+          if (2 * idle > memory_state.size() ? memory_state[macro] == 0 : memory_state[macro] == 2) begin
+            names = {names, " ", memory_paths[macro]};
+          end
+        end
+        first_split = $sformatf("at %0.3f, %0d of %0d macros clocked, %0d with ce_in low,%s%s", cycle_time, clocked,
+                                memory_state.size(), idle, 2 * idle > memory_state.size() ? " not clocked:" : " idle:",
+                                names);
+      end
+    end
+    foreach (memory_state[macro]) memory_state[macro] = 0;
+  endfunction
+
+  // Count a macro edge
+  function automatic void memory_edge(int macro, bit idle, real now);
+    if (now != cycle_time) begin
+      close_cycle();
+      cycle_time = now;
+    end
+    memory_state[macro] = idle ? 2 : 1;
+    if (idle) memory_idle[macro]++;
   endfunction
 
   function automatic void gate_opening(int gate);
@@ -114,10 +151,6 @@ package umve_sim_counts;
 
   function automatic void gate_test_enable(int gate, bit enabled);
     if (enabled) gate_test_cycles[gate]++;
-    if (enabled == gate_test_enabled[gate]) return;
-    gate_test_enabled[gate] = enabled;
-    if (enabled) gates_test_enabled++;
-    else gates_test_enabled--;
   endfunction
 
   // Flag each count that is off the median of its rule by more than the tolerance
@@ -164,10 +197,15 @@ package umve_sim_counts;
     gating_checked = 1;
     failures = 0;
 
-    // Macro edges with ce_in low, which only the reset gives
-    rule_failures = spread_failures("macro edges with ce_in low", memory_paths, memory_idle, middle, spread);
-    $display("gating: macro edges with ce_in low, %0d macros, median %0d, spread %0d, %s", memory_paths.size(),
-             middle, spread, verdict(rule_failures));
+    // Macros clocked together in reset
+    close_cycle();
+    rule_failures = split_cycles > GATING_TOLERANCE;
+    if (rule_failures != 0) begin
+      $error("gating: macros clocked apart in %0d cycles with ce_in low, first %s", split_cycles, first_split);
+    end
+    $display("gating: macros clocked together in reset, %0d macros, %0d cycles with ce_in low, %0d of them split, %s",
+             memory_paths.size(), reset_cycles, split_cycles, rule_failures == 0 ? "PASS"
+             : $sformatf("FAIL, more than %0d", GATING_TOLERANCE));
     failures += rule_failures;
 
     // Openings of the stage gates that share a valid
