@@ -127,9 +127,10 @@ package umve_sim_counts;
             names = {names, " ", memory_paths[macro]};
           end
         end
-        first_split = $sformatf("at %0.3f, %0d of %0d macros clocked, %0d with ce_in low,%s%s", cycle_time, clocked,
-                                memory_state.size(), idle, 2 * idle > memory_state.size() ? " not clocked:" : " idle:",
-                                names);
+        if (2 * idle > memory_state.size()) names = {" not clocked:", names};
+        else names = {" idle:", names};
+        first_split = $sformatf("at %0.3f, %0d of %0d macros clocked, %0d with ce_in low,%s", cycle_time, clocked,
+                                memory_state.size(), idle, names);
       end
     end
     foreach (memory_state[macro]) memory_state[macro] = 0;
@@ -237,8 +238,8 @@ package umve_sim_counts;
     for (int group = 0; group < STAGE_GROUPS; group++) begin
       if (group_size[group] == 0) continue;
       if (last >= 0 && group_middle[group] > group_middle[last] + GATING_TOLERANCE) begin
-        $error("gating: stage gates on group %0d open %0d times, more than the %0d of group %0d", group,
-               group_middle[group], group_middle[last], last);
+        $error("gating: stage gates on valid[%0d] open %0d times, more than the %0d of the stage before", group - 1,
+               group_middle[group], group_middle[last]);
         rule_failures++;
       end
       last = group;
