@@ -196,8 +196,8 @@ It was worked through an 8x8 CU after a 16-tall one with an idle gap, a write sl
    * - Gate openings not checked
      - The bench counts the new gates' openings only as other gates, which it prints but never compares, and the memory models count ``ce_in`` at their own clock edges, so a gate whose enable is tied high passes every run and loses the saving.
      - medium
-     - A monitor bound into the RTL compares every opening of each new gate with the enable that its stage or macro calls for.
-     - ``make check-gates``
+     - A monitor bound into the RTL compares every opening of each new gate with the enable that its stage or macro calls for, and the simulation models check the gating rules at the end of every bench run.
+     - ``make check-gates``; the models' gating rules, which fail the sign-off's mutants 12, 17 and 21 (a stage gate held open by its test enable, the source buffer's gate shut in reset, bank 0's gate held open)
    * - Register counts
      - The candidate fields are 57 bits, not 58, and the first flags are ``s0_first`` to ``s5_first`` with ``s6_first_copy0`` and ``s6_first_copy1``.
      - note

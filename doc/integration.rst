@@ -3,8 +3,9 @@ Integration notes
 
 The encoder instantiates four copies of ``umve``, one per pipe.
 Each copy is a hard macro with an L-shaped outline, and the interpolation engine of the same pipe sits in its north-east notch.
-These notes are for release 1.3, the 1.1 GHz speed grade, which runs the function of release 1.2 at 909 ps in the same outline, with the same pins in the same places.
-Every figure below comes from the grade's closing run ``grade-3`` (``runs/grade-3.rst``) unless another run is named.
+These notes are for release 1.4, the 1.1 GHz speed grade at the power of release 1.2, which runs the function of release 1.2 at 909 ps in the same outline, with the same pins in the same places.
+Release 1.4 adds clock gates to release 1.3 and is cycle for cycle the same at its ports.
+Every figure below comes from release 1.4's closing run ``gates-4`` (``runs/gates-4.rst``) unless another run is named.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -30,15 +31,16 @@ The timing models carry it as the clock-tree path of each clock pin, for a risin
 =========  ================  ===================  ===================
 Clock      Corner            Shortest path, ps    Longest path, ps
 =========  ================  ===================  ===================
-``clk``    SS                190 to 261           375 to 445
-``clk``    FF                113 to 149           199 to 235
-``pclk``   SS                132 to 200           147 to 217
-``pclk``   FF                70 to 104            78 to 113
+``clk``    SS                159 to 179           256 to 276
+``clk``    FF                102 to 111           169 to 179
+``pclk``   SS                80 to 113            88 to 121
+``pclk``   FF                50 to 62             57 to 75
 =========  ================  ===================  ===================
 
-The shortest ``clk`` paths end at the SRAMs' clock buffers, which are fed early for the SRAMs' hold.
+The shortest ``clk`` paths end at the SRAMs, whose clock gates are fed early for the SRAMs' hold.
+The tree of release 1.4 is built of SLVT buffers, where release 1.3's was RVT, and its longest path at SS is 120 to 170 ps shorter.
 Leave at least 8 ps of hold uncertainty on both clocks at the top, as the block does, because the models' checks leave the uncertainty to you.
-The block's own worst hold slack is +3.9 ps at FF and +21.8 ps at SS, and its worst setup slack +11.3 ps at SS.
+The block's own worst hold slack is +6.4 ps at FF and +27.0 ps at SS, and its worst setup slack +24.1 ps at SS.
 
 Timing views and the exceptions at the ports
 --------------------------------------------
@@ -106,7 +108,7 @@ Comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` compares every arc of the models of both modes with the block's own timing of its netlist and SPEF at both corners, each mode under its model constraints, and the LEF with the GDS.
-At ``grade-3`` every arc of both modes was within 0.7 ps of the block's own timing at both corners, and none was tighter for the top by more than that.
+At ``gates-4`` every arc of both modes was within 0.7 ps of the block's own timing at both corners, and none was tighter for the top by more than that.
 Where the model writer times two inputs of a gate that carry one port's signal as switching together, as it did at ``route-4`` and ``route-6`` for a few hold arcs of ``dec_data[34]``, the model asks more of the top than the block needs, which is safe, and the check allows up to 7 ps of it.
 
 Resets
@@ -162,15 +164,21 @@ Power
 =====================================  ==============================================================
 Figure                                 Value
 =====================================  ==============================================================
-Power on the sustained workload        106.2 mW at the typical corner, 84.1 mW of it in the SRAMs, an estimate
-Supply current                         152 mA at 0.7 V on that workload
+Power on the sustained workload        85.8 mW at the typical corner, 69.1 mW of it in the SRAMs, an estimate
+Supply current                         123 mA at 0.7 V on that workload
 Leakage                                1.2 mW at the typical corner, 95% of it in the SRAMs
-Static drop inside the block           0.97% of the supply (6.8 mV) on the worse rail, VDD
+Static drop inside the block           1.34% of the supply (9.4 mV) on the worse rail, VDD
 Share left to the top's grid           1.57% of the supply per rail
 =====================================  ==============================================================
 
+Release 1.4 draws 85.8 mW on the workload, within the 96.1 mW of release 1.2 at 1.0 GHz, against 106.2 mW for release 1.3 (``runs/gates-4.rst``).
+The saving comes from clock gates: each SRAM is clocked only in a cycle that reads or writes it, and the datapath's stage registers load only behind a valid row group (the specification's clocking section).
+The SRAM share rests on the SRAMs' typical views, which charge 1.345 pJ on each clock edge, and on the fixed budget of 6.6 mW for each plane bank and 3.3 mW for the source buffer, which the figure adds whatever the macro does. The SRAM clock saving, 15 mW of the 20, is therefore an estimate.
+The power follows the workload: the banks were enabled in 46.5% of its cycles and the lanes busy in 44.3%, and a workload that keeps them busier draws more, up to release 1.3's figure when every SRAM is enabled in every cycle.
+
 The limit is 3% of the supply per rail for the block and the chip's grid together, since their drops add, so your grid may take at most 1.57%.
-The grade draws about 10% more than release 1.2 (96.1 mW), and its grid was strengthened so that its drop stays within the 1.43% that the block keeps: M7 and M8 straps stand at 5.4 um for each net and M5 straps at 1.35 um over the SRAMs (``runs/pi-1.rst``).
+The block keeps its drop within 1.43%: M7 and M8 straps stand at 5.4 um for each net and M5 straps at 1.35 um over the SRAMs (``runs/pi-1.rst``).
+The worst point of release 1.4 lies at a BUFx24 of the clock tree by the L's inner corner and is local to that cell.
 The block's drop was measured with each plane bank at 6.6 mW and the source buffer at 3.3 mW, scaled with the clock from the specification's 6 mW and 3 mW, and the block fed over its M9 pins.
 The M9 straps and supply pins are those of release 1.2, so your grid joins the grade as it joins release 1.2.
 

@@ -4,7 +4,7 @@ Caserta-UMVE specification
 Caserta-UMVE searches the UMVE and AMVR offsets of one coding unit (CU) at a time for one pipe of an 8K AVS3 broadcast encoder.
 It holds the interpolated reference planes and the source samples of the next CU while it searches the current one, costs 65 candidates by 4x4 Hadamard SATD plus a rate term, and returns the winner to mode decision.
 The encoder has four such engines, one per pipe, and each is one flat instance of the block ``umve``.
-It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros, and release 1.3 is its 1.1 GHz speed grade, the same function at 909 ps in the same outline and pins.
+It is hardened on ASAP7 at 1.0 GHz, with about 50,000 placed cells and nine SRAM macros, and releases 1.3 and 1.4 are its 1.1 GHz speed grade, the same function at 909 ps in the same outline and pins, release 1.4 with the clock gates that bring its power back to that of release 1.2.
 
 The ports, field layouts, register map and reset behaviour are in the interface description, Caserta-UMVE interface.
 This document gives the function bit-exactly, then the architecture, the clocks and the floorplan, and derives their sizes.
@@ -189,7 +189,7 @@ Stage arrivals
 
 Every arithmetic stage's worst arrival in the routed design must lie within 15% of the period of every other's, 136 ps in the 1.1 GHz grade and 150 ps at 1.0 GHz.
 Stages 8 to 10 only delay the total and the candidate's fields and are checked to be plain register copies instead.
-The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include about 350 ps of clock tree.
+The table is written by ``scripts/stage_arrival.tcl`` from the routed database and the slow corner's extracted wires, and arrivals count from the clock source, so they include the clock tree.
 
 The lane stages, which hold most of the logic, end where the timing repair leaves them.
 Their registers are repaired against 70 ps of setup uncertainty in place of the SDC's 30 ps, while every other path is repaired to a 50 ps margin, so the lane stages end closer to the accumulation and compare stages (see Timing repair in the flow's settings).
@@ -200,22 +200,24 @@ Before the rate add moved to the compare stage, that stage arrived 180 ps before
 ========  ==========  =========  ==========
 Stage     Kind        Registers  Arrival ps
 ========  ==========  =========  ==========
-s2        arithmetic  768        1042.5
-s3        arithmetic  896        1092.4
-s4        arithmetic  1024       1103.2
-s5        arithmetic  304        1092.2
-s6        arithmetic  129        1096.5
-s7        arithmetic  82         1047.5
-s8        delay       80         670.1
-s9        delay       80         673.1
-s10       delay       57         488.0
-s11       arithmetic  63         1099.1
+s2        arithmetic  768        938.2
+s3        arithmetic  896        969.8
+s4        arithmetic  1024       971.5
+s5        arithmetic  304        979.2
+s6        arithmetic  129        954.7
+s7        arithmetic  82         984.4
+s8        delay       80         661.5
+s9        delay       80         665.2
+s10       delay       57         378.8
+s11       arithmetic  63         1046.4
 ========  ==========  =========  ==========
 
-The table is that of the grade's closing run grade-3, with the sign-off's extracted wires, and its spread is 60.7 ps, from s2 to s4 (release 1.1's route-6 spread 85.2 ps at 1.0 GHz, and release 1.0's route-4 139.4 ps).
-Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, has stayed among the earliest stages at 1.0 GHz since its rate add, while the lane stages move with the placement and the repair's settings.
+The table is that of release 1.4's closing run gates-4, with the sign-off's extracted wires, and its spread is 108.3 ps, from s2 to s11 (release 1.3's grade-3 spread 60.7 ps, release 1.1's route-6 85.2 ps at 1.0 GHz, and release 1.0's route-4 139.4 ps).
+The tree of release 1.4 is built of SLVT buffers, so its arrivals include about 230 ps of clock tree rather than 350.
+The power recovery after routing sizes down cells outside the lane stages' cones, which took the compare stage from among the earliest stages to the latest.
+Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, stayed among the earliest stages from its rate add until release 1.3, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
-With the lane stages repaired apart, three trials at 1.0 GHz spread them over 79.0 to 116.2 ps on the flow's own wires, and the grade's two layouts over 65.4 and 60.7 ps on the sign-off's.
+With the lane stages repaired apart, three trials at 1.0 GHz spread them over 79.0 to 116.2 ps on the flow's own wires, release 1.3's two layouts over 65.4 and 60.7 ps on the sign-off's, and release 1.4's gates-2 and gates-4 over 78.6 and 108.3 ps.
 
 Throughput
 ~~~~~~~~~~
@@ -305,6 +307,24 @@ In all, 4,708 flops stand behind 49 stage gates, one for each enable in each uni
 ``s6_half`` loads zero on a disabled lane rather than taking the lane enable into its gate, because a lane left shut would keep a 16-wide CU's last half into a following 8x8 CU.
 The first, finish and lane-enable flags, ``s11_done`` and the valid pipeline stay on the free clock, because they clear by loading in every cycle.
 A finish flag behind a gate would stay 1 through the idle cycles after a CU and push its winner again in every cycle.
+
+Checks of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The bench sees no output of a gate that opens too often, so the gates are checked in simulation by the project's models and monitors.
+The SRAM and clock gate models check four rules at the end of every run, on the RTL and on both netlists, and print one ``gating:`` line for each:
+
+========================================  ==================================================================================
+Rule                                      Meaning
+========================================  ==================================================================================
+Macros clocked together in reset          in a cycle where a macro is clocked with ``ce_in`` low, every macro is clocked
+Stage gate openings by valid              the stage gates on one valid open equally often
+Openings along the valid pipeline         no stage gate opens more often than the gates of the stage before
+Test enable alike at every gate           every gate has its test enable high in the same cycles
+========================================  ==================================================================================
+
+Each count may differ by 2, for the first cycles of a random start before the reset has acted.
+``make check-gates`` runs the bench with a monitor that compares every opening of the 58 gates of release 1.4 with its enable's rule, cycle by cycle, and ``make check-idle-gap`` shows that the bench's ``shapes`` and ``window`` runs hold a 16-tall CU's last candidate, an idle gap of over 40 cycles and an 8x8 CU.
 
 Test
 ----
@@ -412,7 +432,7 @@ M9         1.6 um straps at 16.2 um over the whole L, the block's supply pins
 Each crossing of an M6, M7 and M8 strap of one net is a via stack, with via arrays whose cut pitch keeps 45 nm between cuts.
 For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW at 1.0 GHz, 6.6 mW and 3.3 mW in the 1.1 GHz grade, and the limit is 3% of the supply per rail.
 The integration notes leave 1.57% of it to the encoder's grid, so the block keeps its own drop within 1.43%, a goal of the grade's sign-off.
-Release 1.2's grid, with M7 and M8 at the M9 pitch and M5 at 2.7 um over the SRAMs, read 1.57% on VSS at the grade's current, over the source buffer, where one M7 strap a net fed the whole macro; the grade's grid reads 0.97% (``runs/pi-1.rst``).
+Release 1.2's grid, with M7 and M8 at the M9 pitch and M5 at 2.7 um over the SRAMs, read 1.57% on VSS at the grade's current, over the source buffer, where one M7 strap a net fed the whole macro; the grade's grid reads 0.97% (``runs/pi-1.rst``), and 1.34% in release 1.4, where the worst point is local to one BUFx24 of the clock tree by the L's inner corner (``runs/gates-2.rst``).
 
 Decoupling
 ~~~~~~~~~~
@@ -420,7 +440,7 @@ Decoupling
 The kit's decap cells fill free row space before detailed routing, so that the router sees them, where the switching current is highest.
 The flow estimates each cell's power at the default activity, sums it over tiles of 8.64 um, and fills the free sites of every tile that draws at least the block's mean power per um2 of row, which in this design are mostly those of the SATD lanes.
 The tiles of the clock tree's first four levels from each clock port take decap too, whatever their cells draw, and so do the tiles where the column alignment and the source array, or the control units, hold at least half the cells, because their registers move with the data and the candidates more than the default activity gives them.
-By the sign-off's power of each cell on the workload, 91 of the grade's 119 tiles at or above the mean hold decap, among them 62 of the lanes' 70, all 8 of the column alignment's and 9 of control's 10 (``scripts/decap_cover.py``, ``runs/pi-1.rst``).
+By the sign-off's power of each cell on the workload, 90 of release 1.4's 121 tiles at or above the mean hold decap, among them 62 of the lanes' 65, all 5 of the column alignment's and 8 of control's 9 (``scripts/decap_cover.py``); release 1.3 had 91 of 119 (``runs/pi-1.rst``).
 Each gap keeps four sites free at its end for the cells that the ECO stage adds or sizes up, and a decap cell takes the threshold-voltage flavor of the cell on its left.
 Filler cells fill the rest after routing.
 
@@ -430,13 +450,13 @@ At the typical corner a DECAPx10 holds 5.36 fF between the rails, 16.7 fF per um
 =========================================  ==========================================================================================
 Figure                                     Value
 =========================================  ==========================================================================================
-Decap cells                                17,742 cells, 3,409.8 um2 (DECAPx10 6,252, x6 2,988, x4 2,182, x2 3,695, x1 2,625)
-Their capacitance, from the table          53.9 pF at TT, 46.8 pF at SS, 64.0 pF at FF
-Charge switched per cycle, standard cells  28.6 pC (22.0 mW dynamic, 40.8 pF switched)
-Charge switched per cycle, whole block     136.3 pC (104.9 mW dynamic, 194.7 pF switched)
+Decap cells                                19,337 cells, 3,836.1 um2 (DECAPx10 7,437, x6 3,052, x4 2,281, x2 3,844, x1 2,723)
+Their capacitance, from the table          60.9 pF at TT, 52.9 pF at SS, 72.4 pF at FF
+Charge switched per cycle, standard cells  21.6 pC (16.7 mW dynamic, 30.9 pF switched)
+Charge switched per cycle, whole block     109.9 pC (84.6 mW dynamic, 157.0 pF switched)
 =========================================  ==========================================================================================
 
-The decap figures are those of the grade's closing run grade-3, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.1 GHz).
+The decap figures are those of release 1.4's closing run gates-4, summed by ``scripts/decap_total.py``, and the switched charge comes from that run's power on the sustained workload, divided by the supply and the clock frequency at the typical corner (0.7 V, 1.1 GHz).
 It is an estimate that counts short-circuit current as switched charge and takes the SRAMs' power from their views and the specification's budgets.
-The decap thus adds about 1.3 times the capacitance that the standard cells switch in one cycle, and a quarter of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
+The decap thus adds about twice the capacitance that the standard cells switch in one cycle, and two fifths of the block's, besides the capacitance of the cells and wires that do not switch in that cycle.
 No dynamic drop is measured: the drop analysis is static, and the kit gives no current waveforms for its cells.
