@@ -16,19 +16,19 @@ umve,timed_endpoints,46522
 umve,wire_length_um,454731
 umve_1100,bench_cu_cycles,513
 umve_1100,bench_search_cycles,275
-umve_1100,cell_area_um2,7723.3
+umve_1100,cell_area_um2,7602.08
 umve_1100,core_area_um2,44352.4
 umve_1100,die_area_um2,44808.4
-umve_1100,excepted_endpoints,7100
+umve_1100,excepted_endpoints,7234
 umve_1100,exceptions,32
-umve_1100,hold_slack_ns,0.00388
+umve_1100,hold_slack_ns,0.006392
 umve_1100,max_delays_ns,5.909
 umve_1100,period_ns,0.909
-umve_1100,power_mw,106.154
-umve_1100,setup_slack_ns,0.011298
-umve_1100,synth_cells,36166
-umve_1100,timed_endpoints,46522
-umve_1100,wire_length_um,464599
+umve_1100,power_mw,85.8302
+umve_1100,setup_slack_ns,0.02414
+umve_1100,synth_cells,36281
+umve_1100,timed_endpoints,46677
+umve_1100,wire_length_um,453534
 umve_eco,bench_cu_cycles,513
 umve_eco,bench_search_cycles,275
 umve_eco,cell_area_um2,7584.47
