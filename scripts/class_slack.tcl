@@ -43,6 +43,14 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
     set parasitics "$parasitics, propagated clocks"
 }
+
+# Read the constraints again, so that the port budgets take their reference register on these wires
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_sdc $::env(SDC_FILE)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
 puts "class_slack: $::env(DESIGN_FILE) at $corner with $::env(SDC_FILE), $parasitics"
 
 # Collect the registers of a class by the pattern of their names
