@@ -41,6 +41,8 @@ power-1     clean build, power by unit   +11.3     0          +3.9       0      
 gates-1     GDS, power and slack         +50.4     0          +5.5       0         0               43,008        7,698               ``gates-1.rst``
 recover-1   GDS, power and slack         +26.6     0          +2.2       0         0               42,660        7,603               ``recover-1.rst``
 gates-2     GDS, whole sign-off          +26.0     0          +6.2       0         0               42,678        7,603               ``gates-2.rst``
+gates-3     clean build, whole sign-off  +24.1     0          +6.4       0         0               42,655        7,602               ``gates-3.rst``
+gates-4     clean build, release run     +24.1     0          +6.4       0         0               42,655        7,602               ``gates-4.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
