@@ -316,6 +316,53 @@ module umve #(
     .invalid_candidate  (invalid_candidate)
   );
 
+`ifdef UMVE_WIDE_BANKS
+  // Plane banks: wide bank c holds row class c, columns 0 to 11 in bits 119:0 and 12 to 23 in bits 239:120
+  umve_plane_bank_wide u_bank0 (
+    .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
+    .enable (bank_enable[0]),
+    .write (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (write_data[1:0]),
+    .rdata (bank_rdata[1:0])
+  );
+
+  umve_plane_bank_wide u_bank1 (
+    .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
+    .enable (bank_enable[1]),
+    .write (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (write_data[3:2]),
+    .rdata (bank_rdata[3:2])
+  );
+
+  umve_plane_bank_wide u_bank2 (
+    .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
+    .enable (bank_enable[2]),
+    .write (bank_write[2]),
+    .addr  (bank_addr[2]),
+    .wdata (write_data[5:4]),
+    .rdata (bank_rdata[5:4])
+  );
+
+  umve_plane_bank_wide u_bank3 (
+    .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
+    .enable (bank_enable[3]),
+    .write (bank_write[3]),
+    .addr  (bank_addr[3]),
+    .wdata (write_data[7:6]),
+    .rdata (bank_rdata[7:6])
+  );
+
+`else
   // Plane banks: bank 2c+h holds row class c and columns 12h to 12h+11
   umve_plane_bank u_bank0 (
     .clk   (clk),
@@ -404,6 +451,8 @@ module umve #(
     .wdata (write_data[7]),
     .rdata (bank_rdata[7])
   );
+
+`endif
 
   // Source buffer and its control
   umve_source_ram u_source_ram (

@@ -5,7 +5,12 @@
 
 package umve_sim_counts;
 
+  // Plane banks of the level: four wide banks, or eight of 256x128
+`ifdef UMVE_WIDE_BANKS
+  localparam int PLANE_BANKS = 4;
+`else
   localparam int PLANE_BANKS = 8;
+`endif
   localparam int SOURCE_WORDS = 43;
 
   // Instances found by their paths

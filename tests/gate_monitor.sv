@@ -16,7 +16,11 @@ module gate_monitor #(
 );
 
   // Gate order: plane banks, source buffer, stages, best
+`ifdef UMVE_WIDE_BANKS
+  localparam int BANK_GATES = 4;
+`else
   localparam int BANK_GATES = 8;
+`endif
   localparam int STAGE_GATES = 48;
   localparam int SOURCE_GATE = BANK_GATES;
   localparam int FIRST_STAGE_GATE = SOURCE_GATE + 1;
@@ -47,10 +51,12 @@ module gate_monitor #(
   `GATE_MONITOR_PROBE(1, u_bank1.u_clock_gate, u_bank1.u_ram.ce_in, u_bank1.u_ram.clk)
   `GATE_MONITOR_PROBE(2, u_bank2.u_clock_gate, u_bank2.u_ram.ce_in, u_bank2.u_ram.clk)
   `GATE_MONITOR_PROBE(3, u_bank3.u_clock_gate, u_bank3.u_ram.ce_in, u_bank3.u_ram.clk)
+`ifndef UMVE_WIDE_BANKS
   `GATE_MONITOR_PROBE(4, u_bank4.u_clock_gate, u_bank4.u_ram.ce_in, u_bank4.u_ram.clk)
   `GATE_MONITOR_PROBE(5, u_bank5.u_clock_gate, u_bank5.u_ram.ce_in, u_bank5.u_ram.clk)
   `GATE_MONITOR_PROBE(6, u_bank6.u_clock_gate, u_bank6.u_ram.ce_in, u_bank6.u_ram.clk)
   `GATE_MONITOR_PROBE(7, u_bank7.u_clock_gate, u_bank7.u_ram.ce_in, u_bank7.u_ram.clk)
+`endif
   `GATE_MONITOR_PROBE(SOURCE_GATE, u_source_ram.u_clock_gate, u_source_ram.u_ram.ce_in, u_source_ram.u_ram.clk)
 
   // Stage gates, opened by the valid of the stage that feeds them
