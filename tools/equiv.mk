@@ -15,7 +15,7 @@ equiv: $(CHECK_NETLIST)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files"
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	@gatesyn ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -5 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
 	@python3 scripts/netlist_copy.py $(CHECK_NETLIST) $(EQUIV_DIR)/in/$(TOP).v --drop-port scan_out

@@ -23,7 +23,11 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Read the design and the functional constraints
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build against the late derate of the settings
