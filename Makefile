@@ -1,12 +1,11 @@
 # Caserta-UMVE build
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG = signoff/umve_1100.toml
 
 include Makefile.flow
 -include Makefile.checks
 
-.PHONY: all model-test cases-check bench early gate ci signoff pin-table
+.PHONY: all model-test cases-check bench early gate ci signoff signoff-level views pin-table
 
 all: place
 
@@ -23,17 +22,25 @@ cases-check:
 
 # RTL testbench, coverage and mutants, as the sign-off runs them
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/$(LEVEL)-early
 
-# The whole flow from a clean build, the sign-off and the project's own checks on the final layout
-SIGNOFF_OUT = build/signoff/umve_1100
+# The whole flow of every level from a clean build folder, its sign-off and the project's own checks on its
+# final layout. Every level runs, and the target fails if any of them fails.
+signoff:
+	@failed=""; for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
+	echo "signoff: every level passed, $(LEVELS)"
+
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 FINAL_CHECKS = check-floorplan check-slvt check-sram-gates check-fanout check-stages check-scan check-xprop check-idle-gap check-gates equiv check-views check-leakage
 
-signoff:
+signoff-level:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) --no-print-directory finish
 	@set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(FLOW_DIR)/signoff.log; \
@@ -41,8 +48,12 @@ signoff:
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) CHECK_DIR=$(FLOW_DIR)/checks \
 	        CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
+	echo "signoff: $(LEVEL), the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
 	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
+
+# Hand-off views of every level
+views:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory level-views LEVEL=$$level || exit 1; done
 
 # Pin table of the integration notes, from the final layout of a named run
 PIN_TABLE_RUN ?= $(error give PIN_TABLE_RUN, the name of the run whose layout is in $(FLOW_DIR))
@@ -55,15 +66,17 @@ gate:
 	$(PNR_CMD) flow/gate.tcl > $(FLOW_DIR)/place/gate.log 2>&1 || { grep "^gate" $(FLOW_DIR)/place/gate.log; exit 1; }
 	@grep "^gate" $(FLOW_DIR)/place/gate.log
 
-# Continuous integration: every step runs, and the last line counts them
-CI_STEPS = model-test cases-check bench place gate equiv early check-floorplan check-slvt check-xprop
+# Continuous integration: every step runs, at each level, and the last line counts them
+CI_STEPS = model-test cases-check
+CI_LEVEL_STEPS = bench place gate equiv early check-floorplan check-slvt check-xprop
 
 ci:
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(foreach level,$(LEVELS),$(addprefix $(level):,$(CI_LEVEL_STEPS))); do \
+	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:} ;; *) level=$(LEVEL); target=$$step ;; esac; \
 	    echo "ci: step $$step"; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory $$target LEVEL=$$level; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \

@@ -55,7 +55,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAM clock gates taken off the tree"
 
 # Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+set tree_options {}
+if {[llength $clock_buffers]} {
+    lappend tree_options -buf_list $clock_buffers
+}
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew {*}$tree_options
 
 # Order each scan chain along the clock tree
 # A scan hop between two leaves loses the derates of both branches below their common buffer. Stitched by

@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-if {[llength $banks] != 8 || [llength $sources] != 1} {
-    error "floorplan: expected 8 $bank_master and 1 $source_master, found [llength $banks] and [llength $sources]"
+if {[llength $banks] != $bank_count || [llength $sources] != 1} {
+    error "floorplan: expected $bank_count $bank_master and 1 $source_master, found [llength $banks] and [llength $sources]"
 }
 set banks [lsort -dictionary $banks]
 
@@ -92,19 +92,24 @@ initialize_floorplan -die_area $outline -core_area $core -site $site
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # Bank columns
-# Each quadrant holds two facing pairs (MY then R0, pins towards the pair's channel), the pairs back to back.
-# The channels take the rest of the quadrant's core up to channel_max, and any spare strip faces the
-# L's centre. Macros stand on M4 tracks (0.048 um) in y, so that their pins are on track, and on sites in x.
-set bank_width [expr {ceil(16.72 / $site_width) * $site_width}]
-set bank_height 84.0
+# Each quadrant holds facing pairs (MY then R0, pins towards the pair's channel), the pairs back to back:
+# two pairs of 256x128 banks, or one pair of wide banks. The channels take the rest of the quadrant's core
+# up to channel_max, and any spare strip faces the L's centre. Macros stand on M4 tracks (0.048 um) in y,
+# so that their pins are on track, and on sites in x.
+set bank [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {ceil(double([$bank getWidth]) / $dbu / $site_width) * $site_width}]
+set bank_height [expr {double([$bank getHeight]) / $dbu}]
+set quadrant_banks [expr {$bank_count / 2}]
+set quadrant_pairs [expr {$quadrant_banks / 2}]
 set quadrant_core [expr {$quadrant - 2 * $margin}]
-set channel [expr {($quadrant_core - 4 * $bank_width - $pair_gap) / 2}]
+set channel [expr {($quadrant_core - $quadrant_banks * $bank_width - ($quadrant_pairs - 1) * $pair_gap) / $quadrant_pairs}]
 if {$channel > $channel_max + $min_row_width / 2} {
     set channel $channel_max
 }
 set channel [expr {floor($channel / $placement_grid) * $placement_grid}]
-set block_width [expr {4 * $bank_width + 2 * $channel + $pair_gap}]
-puts [format "floorplan: bank channels %.2f um, spare strip %.2f um" $channel [expr {$quadrant_core - $block_width}]]
+set block_width [expr {$quadrant_banks * $bank_width + $quadrant_pairs * $channel + ($quadrant_pairs - 1) * $pair_gap}]
+puts [format "floorplan: %d banks of %.2f x %.2f um, bank channels %.2f um, spare strip %.2f um" $bank_count \
+    $bank_width $bank_height $channel [expr {$quadrant_core - $block_width}]]
 proc snap {value step} {
     expr {round($value / $step) * $step}
 }
@@ -114,23 +119,28 @@ proc snap_down {value step} {
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
-set offsets [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel + $pair_gap}] \
-    [expr {3 * $bank_width + 2 * $channel + $pair_gap}]]
-set orients {MY R0 MY R0}
+set offsets {}
+set orients {}
+for {set pair 0} {$pair < $quadrant_pairs} {incr pair} {
+    set pair_x [expr {$pair * (2 * $bank_width + $channel + $pair_gap)}]
+    lappend offsets $pair_x [expr {$pair_x + $bank_width + $channel}]
+    lappend orients MY R0
+}
 
-# Place banks 0 to 3 in the north-west quadrant, flush with the core's west and north edges
+# Place the first half of the banks in the north-west quadrant, flush with the core's west and north edges
 set top_y [snap_down [expr {$far - $bank_height}] 0.048]
-foreach index {0 1 2 3} {
+for {set index 0} {$index < $quadrant_banks} {incr index} {
     set x [snap [expr {$near + [lindex $offsets $index]}] $site_width]
     place_macro -macro_name [lindex $banks $index] -location [list $x $top_y] -orientation [lindex $orients $index] -exact
 }
 
-# Place banks 4 to 7 in the south-east quadrant, flush with the core's east and south edges
+# Place the second half in the south-east quadrant, flush with the core's east and south edges
 set east_x [snap_down [expr {$far - $block_width}] $site_width]
 set bottom_y [snap_up $near 0.048]
-foreach index {0 1 2 3} {
+for {set index 0} {$index < $quadrant_banks} {incr index} {
     set x [snap [expr {$east_x + [lindex $offsets $index]}] $site_width]
-    place_macro -macro_name [lindex $banks [expr {$index + 4}]] -location [list $x $bottom_y] -orientation [lindex $orients $index] -exact
+    place_macro -macro_name [lindex $banks [expr {$index + $quadrant_banks}]] -location [list $x $bottom_y] \
+        -orientation [lindex $orients $index] -exact
 }
 
 # Place the source buffer on the south edge of the south-west quadrant, pins towards the lanes

@@ -6,6 +6,14 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top umve
 
+# Level of the block: umve_1100, the 1.1 GHz grade with eight 256x128 plane banks, or umve_w256, its
+# derivative with four 256x256 banks
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "umve_1100"}]
+if {$level ni {umve_1100 umve_w256}} {
+    error "settings: no level $level"
+}
+set wide_banks [expr {$level eq "umve_w256"}]
+
 # The router tool's own options
 source tools/pnr_hooks.tcl
 
@@ -18,7 +26,7 @@ foreach vt $vt_flavors {
         lappend liberty_files [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt]]
     }
 }
-set macro_masters {fakeram_256x128 fakeram7_128x64}
+set macro_masters [expr {$wide_banks ? {fakeram7_256x256 fakeram7_128x64} : {fakeram_256x128 fakeram7_128x64}}]
 foreach master $macro_masters {
     lappend liberty_files [file join $platform_dir lib NLDM $master.lib]
 }
@@ -62,7 +70,8 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set placement_grid 0.108
-set bank_master fakeram_256x128
+set bank_master [lindex $macro_masters 0]
+set bank_count [expr {$wide_banks ? 4 : 8}]
 set source_master fakeram7_128x64
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
@@ -70,14 +79,16 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Macros keep 2 um free of rows all round, and rows shorter than 14 um beside them get no tap, so they are
-# cut. A bank pair's channel grows to 24 um at most, and any spare room goes to the L's centre.
+# cut. A bank pair's channel grows to 24 um at most, and any spare room goes to the L's centre. The
+# derivative's pair of wide banks brings twice the pins to its one channel, so that channel may take twice
+# the width.
 set macro_halo 2.0
 
 # The source buffer keeps this far from the south-east quadrant, leaving a corridor along the L's inner
 # seam for the lanes' wires to the south-east banks.
 set source_clearance 24.0
 set min_row_width 14.0
-set channel_max 24.0
+set channel_max [expr {$wide_banks ? 48.0 : 24.0}]
 
 # Banks that stand back to back keep two sites apart: abutted, their M4 obstructions came 20 nm apart,
 # under the layer's spacing.
@@ -158,6 +169,19 @@ set spare_groups {
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
+
+# Without a list of buffers the tree builder chooses their flavour from the placed design's setup slack
+# between registers. Release 1.3's placement got RVT, and release 1.4's SLVT with 120 to 170 ps less
+# insertion, and 5 ps more setup uncertainty at the tree step turned release 1.4's back to RVT. The
+# derivative therefore names the SLVT buffers, which on release 1.4's placement took 155 hold buffers where
+# an RVT list took 716, and about 1,000 cells fewer. The grade keeps the builder's own choice, so that
+# release 1.4's layout rebuilds unchanged.
+set clock_buffers {}
+if {$wide_banks} {
+    foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+        lappend clock_buffers BUF${size}_ASAP7_75t_SL
+    }
+}
 
 # The SRAMs are clocked early enough to give their inputs this much hold at the fast corner, in ps, so
 # that repair adds no delay cells there. At 10 ps, the hold margin and 5 ps more, grade-3's sign-off read

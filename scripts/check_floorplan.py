@@ -173,11 +173,13 @@ def check_macros(design, lef, settings):
             banks[int(index.group(1))] = name
         elif component["master"] == settings["source_master"]:
             sources.append(name)
-    report("macros", sorted(banks) == list(range(8)) and len(sources) == 1,
-           f"banks {sorted(banks)} and {len(sources)} source buffer")
+    count = int(settings["bank_count"])
+    report("macros", sorted(banks) == list(range(count)) and len(sources) == 1,
+           f"banks {sorted(banks)} of {settings['bank_master']} and {len(sources)} source buffer, "
+           f"{count} banks expected at level {settings['level']}")
     for index, name in sorted(banks.items()):
         x1, y1, x2, y2 = design.component_rect(name, lef)
-        if index < 4:
+        if index < count // 2:
             quadrant, inside = "north-west", x2 <= middle_x and y1 >= middle_y
         else:
             quadrant, inside = "south-east", x1 >= middle_x and y2 <= middle_y

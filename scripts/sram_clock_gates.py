@@ -30,8 +30,12 @@ def main():
 
     # Walk from each SRAM's clock pin back to the port, through buffers and clock gates
     srams = sorted(name for name, component in design.components.items() if component["master"] in macros)
-    print(f"sram_clock_gates: {len(srams)} SRAMs in {args.design}")
+    expected = int(settings["bank_count"]) + 1
+    print(f"sram_clock_gates: {len(srams)} SRAMs in {args.design}, {expected} expected at level {settings['level']}")
     failures = 0
+    if len(srams) != expected:
+        print(f"sram_clock_gates: the layout holds {len(srams)} SRAMs, not {expected}")
+        failures += 1
     for sram in srams:
         name = layout.unescape(sram)
         wrapper = name.rsplit(".", 1)[0]
