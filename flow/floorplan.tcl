@@ -135,6 +135,20 @@ for {set index 0} {$index < $quadrant_banks} {incr index} {
 }
 
 # Place the second half in the south-east quadrant, flush with the core's east and south edges
+# With own channels, each bank stands upright with its channel on its west side, so that the first bank's
+# channel opens onto the south-west quadrant and only the second bank's wires pass a macro.
+if {$south_east_own_channels} {
+    set own_channel [expr {floor(($quadrant_core / $quadrant_banks - $bank_width) / $placement_grid) * $placement_grid}]
+    set offsets {}
+    set orients {}
+    for {set index 0} {$index < $quadrant_banks} {incr index} {
+        lappend offsets [expr {$index * ($bank_width + $own_channel) + $own_channel}]
+        lappend orients R0
+    }
+    set block_width [expr {$quadrant_banks * ($bank_width + $own_channel)}]
+    puts [format "floorplan: south-east banks with own channels of %.2f um, spare strip %.2f um" $own_channel \
+        [expr {$quadrant_core - $block_width}]]
+}
 set east_x [snap_down [expr {$far - $block_width}] $site_width]
 set bottom_y [snap_up $near 0.048]
 for {set index 0} {$index < $quadrant_banks} {incr index} {

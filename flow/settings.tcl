@@ -90,6 +90,12 @@ set source_clearance 24.0
 set min_row_width 14.0
 set channel_max [expr {$wide_banks ? 48.0 : 24.0}]
 
+# The derivative's south-east banks take a channel each, on their west side. With the pair's shared channel
+# between them, the global route read its tightest spots, 121% of what detailed routing can fill, along the
+# strip above bank 2, since every wire from that channel to the lanes had to pass the 33 um wide bank, over
+# which only M6 runs across.
+set south_east_own_channels $wide_banks
+
 # Banks that stand back to back keep two sites apart: abutted, their M4 obstructions came 20 nm apart,
 # under the layer's spacing.
 set pair_gap 0.108
