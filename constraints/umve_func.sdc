@@ -22,9 +22,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their own delays take a 10% derate instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+# The SRAMs have a typical view only, so their own delays take a 10% derate instead of 5%. The grade's
+# plane banks are 256x128 macros and the derivative's 256x256, so each level matches one of the two names.
+set sram_lib_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
+set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
