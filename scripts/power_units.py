@@ -88,6 +88,7 @@ def main():
 
     # Add up the instances by unit
     power = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])
+    banks = set()
     with open(table_path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -98,6 +99,9 @@ def main():
                 fail(f"line {number} of {table_path} has {len(fields)} fields")
             name, cell = fields[0], fields[1]
             internal, switching, leakage, total = (float(value) for value in fields[2:])
+            bank = re.match(r"^u_bank(\d+)\.u_ram$", name)
+            if bank:
+                banks.add(int(bank.group(1)))
             entry = power[unit_of(name)]
             if SEQUENTIAL.match(cell):
                 entry[1] += 1
@@ -112,7 +116,9 @@ def main():
     activity = read_activity(activity_path)
     cycles = figures["workload_ns"] / args.period_ns
     busy = []
-    for bank in range(8):
+    if not banks:
+        fail(f"no plane bank macro u_bankN.u_ram in {table_path}")
+    for bank in sorted(banks):
         busy.append((f"plane bank {bank} (ce_in)", f"u_bank{bank}.u_ram.ce_in"))
     busy.append(("source buffer (ce_in)", "u_source_ram.u_ram.ce_in"))
     issue = [name for name in activity if re.match(r"^u_issue\.issue_valid\$\w+\.QN$", name)]
