@@ -44,3 +44,18 @@ umve_eco,setup_slack_ns,0.076996
 umve_eco,synth_cells,36222
 umve_eco,timed_endpoints,46521
 umve_eco,wire_length_um,454754
+umve_w256,bench_cu_cycles,513
+umve_w256,bench_search_cycles,275
+umve_w256,cell_area_um2,7606.14
+umve_w256,core_area_um2,44352.4
+umve_w256,die_area_um2,44808.4
+umve_w256,excepted_endpoints,7226
+umve_w256,exceptions,32
+umve_w256,hold_slack_ns,0.006543
+umve_w256,max_delays_ns,5.909
+umve_w256,period_ns,0.909
+umve_w256,power_mw,79.4425
+umve_w256,setup_slack_ns,0.02372
+umve_w256,synth_cells,36231
+umve_w256,timed_endpoints,46589
+umve_w256,wire_length_um,413678
