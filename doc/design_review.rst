@@ -203,3 +203,45 @@ It was worked through an 8x8 CU after a 16-tall one with an idle gap, a write sl
      - note
      - The specification's clocking section gives the gated registers with their counts.
      - None, a correction of the documents
+
+Wide-bank derivative
+--------------------
+
+The plan for the derivative with four 256x256 plane banks was reviewed from the specification, the plan, the released 1.1 GHz grade and the SRAM views.
+The review worked the bank addressing, the bench's counting models, the floorplan, the grid and the build through, and found the function sound: each bank pair takes one register each for enable, write and address in every read and write slot, both buffers and every shape, and the wide word's bits 239:0 match the alignment input bit for bit.
+The views differ only in width and area (same arcs, 1.345 pJ an edge, 128.9 uW leakage), and the power estimate of about 80 mW, of which 56.1 mW is the fixed budget, recomputes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One level built
+     - A change leaves the derivative with a bank at MX, a start of 54.3% or hold below its floor, while ``make signoff`` rebuilds only the grade and prints SIGNOFF PASS, and CI runs no floorplan, SLVT or four-state check on the derivative.
+     - high
+     - ``make signoff`` builds and signs off both levels, each in its own build folder, runs the project's checks on each and fails if either fails. CI runs the derivative's bench, flow to placement, gate, equivalence, early sign-off and its floorplan, SLVT and four-state checks too.
+     - ``make signoff`` (run ``w256-4``); ``.ci/run``
+   * - Bench with four banks
+     - The bench takes its bank count from the counting package (8) and expects one counting model for each of banks 0 to 7, so on four wide banks it reports that enable counts cannot be checked. Set to 4 in the one package, it breaks the grade's bench. The kit's Verilog model of the wide macro ORs a write into the old word, so a CU's load into a half that an earlier CU used stores the OR of both.
+     - high
+     - The project's model of the wide macro replaces the word on a write, holds its output on a write and when deselected, and carries the counting hooks. The define ``UMVE_WIDE_BANKS`` of the derivative's design JSON sets the package's bank count to 4, so the locked bench runs unchanged on both levels.
+     - The sign-off's bench and gate simulation of both levels, RTL and both netlists
+   * - Drop density of a wide bank
+     - The plan called each wide bank twice as dense a drop source. Per um2 of macro the fixed budget is the same (4.73 against 4.70 uW/um2), and a wide bank's clock pin power is one narrow bank's, so it is less dense.
+     - note
+     - Wording fixed; no grid change.
+     - Static drop of the derivative's sign-off
+   * - Grid of the derivative
+     - The plan described the grid as straps in the hot tiles. Release 1.4 has M7 and M8 at 5.4 um over the whole L, and the sparser grid of ``grade-1`` read 1.57% on VSS.
+     - note
+     - The derivative keeps release 1.4's grid as its grid script builds it.
+     - Static drop against 1.43% in the derivative's sign-off
+   * - Macro area
+     - The macro area quoted left out the source buffer: 11,533 um2 against 11,597, so the start over the L falls from 54.0% to about 53.8%.
+     - note
+     - Figure fixed; the floorplan check reads 53.7%.
+     - ``make check-floorplan`` on the derivative

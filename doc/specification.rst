@@ -118,7 +118,7 @@ APB registers                 control, status, sticky error flags, counters, clo
 Port registers and control    descriptor queue, load framing, CU sequencing
 ============================  ==========================================================================================
 
-Every SRAM, clock gate and synchronizer sits behind a wrapper (``umve_plane_bank``, ``umve_source_ram``, ``umve_clock_gate``, ``umve_sync``, ``umve_reset_sync``).
+Every SRAM, clock gate and synchronizer sits behind a wrapper (``umve_plane_bank`` or ``umve_plane_bank_wide``, ``umve_source_ram``, ``umve_clock_gate``, ``umve_sync``, ``umve_reset_sync``).
 
 Plane memory
 ~~~~~~~~~~~~
@@ -143,6 +143,26 @@ A write slot writes one group into all eight banks, and a costed candidate reads
 A candidate that is not costed reads nothing, and in every other cycle the enable is low.
 A load of ``n`` rows therefore takes ``ceil(n / 4)`` group writes (rows after the 512th are dropped), and a CU with ``k`` costed candidates adds ``k * H / 4`` read cycles to every bank.
 The enables are registers, so in the first cycle of a core reset a bank can still complete the write or read that was set up before the reset, and from the second cycle on the enable is low.
+
+Wide-bank derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``umve_w256`` holds the same plane memory in four ``fakeram7_256x256`` macros, each 33.25 x 84 um, with 256-bit words and its 523 signal pins on M4 along one edge.
+Banks ``2c`` and ``2c + 1`` of the grade always take the same address, enable and write enable, so wide bank ``c`` holds a whole 24-sample row of row class ``c``.
+Bits 119:0 are columns 0 to 11 and bits 239:120 columns 12 to 23, at the grade's address ``128 * buffer + 8 * p + (r >> 2)``, and bits 255:240 are written as zero and never read.
+The gather buffer, the write slots, the issue rules, the column alignment (one per wide bank, as there was one per bank pair), the row rotation, the source buffer and every stage keep their function and cycle, so the latency, the throughput, every port and ``REVISION`` are the grade's.
+A wide bank is enabled and written in exactly the cycles of the grade's bank pair, so the counting rules above hold for each of the four.
+
+===============  ====================  =====  ================  ===========  ==================
+Level            Plane bank macro      Banks  Bits used a word  Size, um     Source buffer
+===============  ====================  =====  ================  ===========  ==================
+``umve_1100``    ``fakeram_256x128``   8      120 of 128        16.72 x 84   ``fakeram7_128x64``
+``umve_w256``    ``fakeram7_256x256``  4      240 of 256        33.25 x 84   ``fakeram7_128x64``
+===============  ====================  =====  ================  ===========  ==================
+
+Both levels build from one RTL tree.
+The define ``UMVE_WIDE_BANKS``, which the derivative's design JSON sets, instantiates ``umve_plane_bank_wide`` in place of the bank pairs and gives the testbench's counting package four plane banks, so the locked testbench runs unchanged on both.
+The project's model of the wide macro replaces the word on a write and holds its output on a write and when deselected, as the 256x128 model does, since the kit's Verilog model ORs a write into the old word.
 
 Source memory
 ~~~~~~~~~~~~~
@@ -275,9 +295,16 @@ Plane banks 0 to 7     8      the bank pair's registered ``bank_enable``, which 
 Source buffer          1      ``in_valid`` or ``copy_read``, the same net as ``ce_in``
 =====================  =====  ==================================================================
 
+In the derivative each of the four wide banks has one gate on its registered ``bank_enable``, so it has five SRAM gates and 121 gates in all, where the grade has nine and 125.
+
 ``copy_read`` is combinational, so the source buffer's gate enable is timed as a gate enable at 909 ps.
 A macro that is not clocked keeps its read data, which is read only in the cycle after a read.
 The clock tree step places each gate at its macro's clock pin, with a BUFx16f after it, and feeds it from the nearest leaf of the register tree or from as far up the tree as gives the macro's inputs 14 ps of hold at the fast corner.
+
+The tree builder, given no list of buffers, chooses their threshold voltage from the placed design's setup slack between registers.
+Release 1.3's tree came out RVT and release 1.4's SLVT, 120 to 170 ps shorter, and 5 ps more setup uncertainty at the tree step turned release 1.4's placement back to RVT.
+The derivative's tree therefore takes a written list, the twelve SLVT buffers that release 1.4's tree used, which on release 1.4's placement needed 155 hold buffers against 716 with an RVT list.
+The grade keeps the builder's own choice, so that release 1.4 rebuilds unchanged.
 
 Stage gates
 ~~~~~~~~~~~
@@ -411,6 +438,11 @@ The two pairs of a quadrant stand back to back, two sites apart, since abutted b
 Banks are never rotated, because their supply stripes run horizontally on M4 and the M5 straps must cross them.
 Every macro keeps a 2 um halo free of rows, and a row shorter than 14 um beside a macro is removed, since it would get no tap.
 
+In the derivative the north-west quadrant holds wide banks 0 and 1 as one facing pair around a 38.2 um channel, which takes both banks' column alignment and their gather buffer rows.
+The south-east quadrant holds banks 2 and 3 upright, each with a channel of its own, 19.1 um wide, on its west side, so that bank 2's channel opens onto the south-west quadrant and only bank 3's wires pass a macro.
+With one shared channel between banks 2 and 3, every wire from it to the lanes had to pass the 33 um of bank 2, over which only M6 runs across, and the global route read 121% of what detailed routing can fill at its tightest spot (``runs/w256-1.rst``).
+The four wide banks take 11,172 um2 and the source buffer 361 um2, so the derivative's macro area is 11,533 um2 and its start 53.7% of the L in the same outline.
+
 The plane write pins lie on the notch edge above the south-east quadrant near the inner corner, and the source write pins on the notch edge beside the north-west quadrant.
 The placer spreads the gather buffer along the bank channels of both quadrants, next to the write data inputs that its rows feed, rather than in the inner corner where the plan first put it.
 Signals route on M1 to M7.
@@ -431,6 +463,8 @@ M9         1.6 um straps at 16.2 um over the whole L, the block's supply pins
 
 Each crossing of an M6, M7 and M8 strap of one net is a via stack, with via arrays whose cut pitch keeps 45 nm between cuts.
 For the drop analysis each plane bank draws 6 mW and the source buffer 3 mW at 1.0 GHz, 6.6 mW and 3.3 mW in the 1.1 GHz grade, and the limit is 3% of the supply per rail.
+A wide bank of the derivative does the accesses of a pair of banks and draws 13.2 mW, so the fixed macro budget stays 56.1 mW, and per um2 of macro it is no denser than a bank of the grade (4.73 against 4.70 uW/um2).
+The derivative keeps the grade's grid as the same script builds it.
 The integration notes leave 1.57% of it to the encoder's grid, so the block keeps its own drop within 1.43%, a goal of the grade's sign-off.
 Release 1.2's grid, with M7 and M8 at the M9 pitch and M5 at 2.7 um over the SRAMs, read 1.57% on VSS at the grade's current, over the source buffer, where one M7 strap a net fed the whole macro; the grade's grid reads 0.97% (``runs/pi-1.rst``), and 1.34% in release 1.4, where the worst point is local to one BUFx24 of the clock tree by the L's inner corner (``runs/gates-2.rst``).
 
