@@ -6,6 +6,7 @@ Each copy is a hard macro with an L-shaped outline, and the interpolation engine
 These notes are for release 1.4, the 1.1 GHz speed grade at the power of release 1.2, which runs the function of release 1.2 at 909 ps in the same outline, with the same pins in the same places.
 Release 1.4 adds clock gates to release 1.3 and is cycle for cycle the same at its ports.
 Every figure below comes from release 1.4's closing run ``gates-4`` (``runs/gates-4.rst``) unless another run is named.
+Release 1.5 keeps that layout byte for byte and adds the derivative ``umve_w256`` with four wide plane banks, which the last section but one describes.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -181,6 +182,41 @@ The block keeps its drop within 1.43%: M7 and M8 straps stand at 5.4 um for each
 The worst point of release 1.4 lies at a BUFx24 of the clock tree by the L's inner corner and is local to that cell.
 The block's drop was measured with each plane bank at 6.6 mW and the source buffer at 3.3 mW, scaled with the clock from the specification's 6 mW and 3 mW, and the block fed over its M9 pins.
 The M9 straps and supply pins are those of release 1.2, so your grid joins the grade as it joins release 1.2.
+
+The wide-bank derivative
+------------------------
+
+``umve_w256`` is a derivative of release 1.4 whose plane memory is four ``fakeram7_256x256`` macros in place of eight ``fakeram_256x128``.
+It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads 0x0000_0101 in both, so tell them apart by the name of the hand-off.
+The only change at your top is the memory list: the derivative's hand-off holds four wide plane banks and the source buffer, five macros, where the grade holds nine.
+``make views`` writes its views into ``build/w256/flow/final/views/`` beside the grade's, with the same file names.
+Every figure below comes from its run ``w256-4`` (``runs/w256-4.rst``), and those that rest on the SRAMs' views are estimates.
+
+=====================================  ==============================================================
+Figure                                 Value
+=====================================  ==============================================================
+Power on the sustained workload        79.4 mW at the typical corner, 63.0 mW of it in the SRAMs, an estimate
+Supply current                         113 mA at 0.7 V on that workload
+Leakage                                0.7 mW at the typical corner
+Static drop inside the block           0.72% of the supply (5.0 mV) on VDD, 0.56% on VSS
+Worst setup and hold slack             +23.7 ps at SS, +6.5 ps at FF
+=====================================  ==============================================================
+
+The derivative saves 6.4 mW against release 1.4, because four macros take half the SRAM clock edges and leakage of eight, while the fixed budget of the plane banks stays 52.8 mW (13.2 mW a wide bank).
+Its worst drop point on VDD lies by the plane write pins' input buffers on the notch edge, and on VSS at a clock buffer by bank 2's pin edge.
+
+Its clock tree is its own, so its insertion differs from the grade's:
+
+=========  ================  ===================  ===================
+Clock      Corner            Shortest path, ps    Longest path, ps
+=========  ================  ===================  ===================
+``clk``    SS                164 to 184           253 to 274
+``clk``    FF                102 to 112           165 to 175
+``pclk``   SS                67 to 99             74 to 107
+``pclk``   FF                41 to 53             47 to 64
+=========  ================  ===================  ===================
+
+The exceptions at the ports that the top must set are the grade's.
 
 The notch
 ---------
