@@ -224,7 +224,7 @@ The views differ only in width and area (same arcs, 1.345 pJ an edge, 128.9 uW l
      - A change leaves the derivative with a bank at MX, a start of 54.3% or hold below its floor, while ``make signoff`` rebuilds only the grade and prints SIGNOFF PASS, and CI runs no floorplan, SLVT or four-state check on the derivative.
      - high
      - ``make signoff`` builds and signs off both levels, each in its own build folder, runs the project's checks on each and fails if either fails. CI runs the derivative's bench, flow to placement, gate, equivalence, early sign-off and its floorplan, SLVT and four-state checks too.
-     - ``make signoff`` (run ``w256-4``); ``.ci/run``
+     - ``make signoff`` (run ``w256-5``); ``.ci/run``
    * - Bench with four banks
      - The bench takes its bank count from the counting package (8) and expects one counting model for each of banks 0 to 7, so on four wide banks it reports that enable counts cannot be checked. Set to 4 in the one package, it breaks the grade's bench. The kit's Verilog model of the wide macro ORs a write into the old word, so a CU's load into a half that an earlier CU used stores the OR of both.
      - high

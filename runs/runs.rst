@@ -43,6 +43,11 @@ recover-1   GDS, power and slack         +26.6     0          +2.2       0      
 gates-2     GDS, whole sign-off          +26.0     0          +6.2       0         0               42,678        7,603               ``gates-2.rst``
 gates-3     clean build, whole sign-off  +24.1     0          +6.4       0         0               42,655        7,602               ``gates-3.rst``
 gates-4     clean build, release run     +24.1     0          +6.4       0         0               42,655        7,602               ``gates-4.rst``
+w256-1      GDS, partial sign-off        +25.6     0          +6.4       0         47              42,448        7,590               ``w256-1.rst``
+w256-2      GDS, flow alone              +26.0     0          +8.1       0         0               42,618        7,606               ``w256-2.rst``
+w256-3      GDS, whole sign-off          +51.8     0          +7.0       0         0               42,249        7,611               ``w256-3.rst``
+w256-4      GDS, whole sign-off          +23.7     0          +6.5       0         0               42,410        7,606               ``w256-4.rst``
+w256-5      clean build, both levels     +23.7     0          +6.5       0         0               42,410        7,606               ``w256-5.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
@@ -52,3 +57,4 @@ metal-3 also ran ``make signoff-base``, release 1.1's own sign-off with ``signof
 The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks and fan-out wires, before any repair.
 ports-1 is release 1.2's routed database timed by ``scripts/class_slack.tcl`` under the 1.1 GHz grade's constraints, with the parasitics of run ``metal-3``. From grade-1 on the runs are of the 1.1 GHz grade, timed at 909 ps, and pi-1 ran at 4 threads.
 power-1 rebuilt release 1.3 to measure its power by unit. From gates-1 on the runs carry the clock gates of release 1.4, and gates-1 and recover-1 ran the sign-off's power and slack checks alone.
+From w256-1 on the rows are of the derivative ``umve_w256`` with four 256x256 plane banks; w256-5 also rebuilt the grade, whose figures are gates-4's. w256-2 gives the flow's own figures, and w256-1 those of a sign-off of the power, drop, slack, clock and electrical checks alone.

@@ -89,37 +89,37 @@ Power by unit
 
 ``python3 scripts/power_units.py build/signoff/umve_w256 --name w256-4``, against ``gates-4``:
 
-============================  ===================  ===================
-Figure                        gates-4              w256-4
-============================  ===================  ===================
-Workload power at TT          85.83 mW             79.44 mW
-SRAM macros, with budget      69.10 mW             62.97 mW
-SRAM macros' own power        13.00 mW             6.87 mW
-SATD lanes                    5.99 mW              5.93 mW
-Clock tree and dummy loads    3.21 mW              3.17 mW
-Repair buffers                2.60 mW              2.47 mW
-Gather buffer                 0.99 mW              0.99 mW
-Column alignment              0.93 mW              0.94 mW
-SRAM wrappers                 0.28 mW              0.31 mW
-Leakage                       1.23 mW              0.71 mW
-Plane banks enabled           46.5% of cycles      46.5% of cycles
-Setup at SS                   +24.1 ps             +23.7 ps
-Hold at FF                    +6.4 ps              +6.5 ps
-Hold at SS                    +27.0 ps             +26.8 ps
-Static drop, VDD and VSS      1.34%, 1.26%         0.72%, 0.56%
-SLVT share                    16.5%                15.6%
-Clock tree buffers            898 SLVT, 9 RVT      776 SLVT, 5 RVT
-Stage spread                  108.3 ps             115.7 ps
-Synthesized cells and area    36,281, 6,225.6 um2  36,231 (sign-off), 6,224.7 um2
-Start over the L              54.0%                53.7%
-Placed and routed cells       42,655               42,410
-Cells' area                   7,602.1 um2          7,606.1 um2
-Wire length                   453,530 um           413,678 um
-Decap cells                   19,337               18,399, 3,785.1 um2, 60.4 pF at TT
-Tiles at or above the mean    90 of 121 with decap 83 of 124 with decap
-Mutants                       30 of 30, 20 of 20   30 of 30, 20 of 20
-Coverage, lines and branches  99.8%, 99.7%         99.8%, 99.7%
-============================  ===================  ===================
+============================  ====================  ==================================
+Figure                        gates-4               w256-4
+============================  ====================  ==================================
+Workload power at TT          85.83 mW              79.44 mW
+SRAM macros, with budget      69.10 mW              62.97 mW
+SRAM macros' own power        13.00 mW              6.87 mW
+SATD lanes                    5.99 mW               5.93 mW
+Clock tree and dummy loads    3.21 mW               3.17 mW
+Repair buffers                2.60 mW               2.47 mW
+Gather buffer                 0.99 mW               0.99 mW
+Column alignment              0.93 mW               0.94 mW
+SRAM wrappers                 0.28 mW               0.31 mW
+Leakage                       1.23 mW               0.71 mW
+Plane banks enabled           46.5% of cycles       46.5% of cycles
+Setup at SS                   +24.1 ps              +23.7 ps
+Hold at FF                    +6.4 ps               +6.5 ps
+Hold at SS                    +27.0 ps              +26.8 ps
+Static drop, VDD and VSS      1.34%, 1.26%          0.72%, 0.56%
+SLVT share                    16.5%                 15.6%
+Clock tree buffers            898 SLVT, 9 RVT       776 SLVT, 5 RVT
+Stage spread                  108.3 ps              115.7 ps
+Synthesized cells and area    36,281, 6,225.6 um2   36,231, 6,226.5 um2
+Start over the L              54.0%                 53.7%
+Placed and routed cells       42,655                42,410
+Cells' area                   7,602.1 um2           7,606.1 um2
+Wire length                   453,530 um            413,678 um
+Decap cells                   19,337                18,399, 3,785.1 um2, 60.4 pF at TT
+Tiles at or above the mean    90 of 121 with decap  83 of 124 with decap
+Mutants                       30 of 30, 20 of 20    30 of 30, 20 of 20
+Coverage, lines and branches  99.8%, 99.7%          99.8%, 99.7%
+============================  ====================  ==================================
 
 The 6.4 mW saved is the SRAMs' own: four macros take half the clock edges and leakage of eight, and the fixed budget is unchanged at 56.1 mW.
 The rest of the block moved by at most 0.2 mW a unit.
