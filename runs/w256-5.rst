@@ -112,3 +112,6 @@ CI
 
 The figures rest on the SRAMs' typical views and the locked budgets where they involve the SRAMs, and are estimates.
 The windows of the DRC deck that neither draw held were not checked.
+
+After this run the SRAM clock gate check's count of macros per level, new in release 1.5, was seen to fail on a copy of the derivative's final DEF with bank 3's macro taken out (``sram_clock_gates: FAIL, 4 SRAMs where level umve_w256 has 5``), and its last line now names a wrong count apart from the gates; it passes on both final layouts as before.
+The floorplan check's bank count failed on the same cut in the placed DEF (``banks [0, 1, 2] of fakeram7_256x256 and 1 source buffer, 4 banks expected at level umve_w256``).

@@ -33,9 +33,9 @@ def main():
     expected = int(settings["bank_count"]) + 1
     print(f"sram_clock_gates: {len(srams)} SRAMs in {args.design}, {expected} expected at level {settings['level']}")
     failures = 0
-    if len(srams) != expected:
+    count_problem = len(srams) != expected
+    if count_problem:
         print(f"sram_clock_gates: the layout holds {len(srams)} SRAMs, not {expected}")
-        failures += 1
     for sram in srams:
         name = layout.unescape(sram)
         wrapper = name.rsplit(".", 1)[0]
@@ -75,6 +75,10 @@ def main():
             failures += 1
             print(f"sram_clock_gates: {name}: {problem}")
 
+    if count_problem:
+        print(f"sram_clock_gates: FAIL, {len(srams)} SRAMs where level {settings['level']} has {expected}, "
+              f"{failures} of them not clocked through their own gate")
+        sys.exit(1)
     if not srams or failures:
         print(f"sram_clock_gates: FAIL, {failures} of {len(srams)} SRAMs not clocked through their own gate")
         sys.exit(1)
