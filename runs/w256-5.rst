@@ -1,6 +1,16 @@
 Release 1.5, closing run
 ========================
 
+.. image:: gates-4.png
+   :width: 360
+   :alt: Routed layout of the grade, byte for byte that of gates-4
+
+.. image:: w256-4.png
+   :width: 360
+   :alt: Routed layout of the derivative, byte for byte that of w256-4
+
+The pictures are of ``gates-4`` and ``w256-4``, whose final DEFs this run rebuilt byte for byte (table below).
+
 ``w256-5`` is ``make signoff THREADS=8`` from a clean checkout of commit 224f7a2 with an empty build folder, 35 minutes on this machine.
 It builds and signs off both levels, each in its own folder, and runs the project's checks on each final layout; it is release 1.5's closing run.
 
