@@ -29,6 +29,21 @@ umve_1100,setup_slack_ns,0.02414
 umve_1100,synth_cells,36281
 umve_1100,timed_endpoints,46677
 umve_1100,wire_length_um,453534
+umve_1100_metal,bench_cu_cycles,513
+umve_1100_metal,bench_search_cycles,275
+umve_1100_metal,cell_area_um2,7602.08
+umve_1100_metal,core_area_um2,44352.4
+umve_1100_metal,die_area_um2,44808.4
+umve_1100_metal,excepted_endpoints,7238
+umve_1100_metal,exceptions,32
+umve_1100_metal,hold_slack_ns,0.006392
+umve_1100_metal,max_delays_ns,5.909
+umve_1100_metal,period_ns,0.909
+umve_1100_metal,power_mw,85.8308
+umve_1100_metal,setup_slack_ns,0.02397
+umve_1100_metal,synth_cells,36211
+umve_1100_metal,timed_endpoints,46682
+umve_1100_metal,wire_length_um,453808
 umve_eco,bench_cu_cycles,513
 umve_eco,bench_search_cycles,275
 umve_eco,cell_area_um2,7584.47
@@ -59,3 +74,18 @@ umve_w256,setup_slack_ns,0.02372
 umve_w256,synth_cells,36231
 umve_w256,timed_endpoints,46589
 umve_w256,wire_length_um,413678
+umve_w256_metal,bench_cu_cycles,513
+umve_w256_metal,bench_search_cycles,275
+umve_w256_metal,cell_area_um2,7606.14
+umve_w256_metal,core_area_um2,44352.4
+umve_w256_metal,die_area_um2,44808.4
+umve_w256_metal,excepted_endpoints,7230
+umve_w256_metal,exceptions,32
+umve_w256_metal,hold_slack_ns,0.006541
+umve_w256_metal,max_delays_ns,5.909
+umve_w256_metal,period_ns,0.909
+umve_w256_metal,power_mw,79.4428
+umve_w256_metal,setup_slack_ns,0.020726
+umve_w256_metal,synth_cells,36158
+umve_w256_metal,timed_endpoints,46594
+umve_w256_metal,wire_length_um,414019

@@ -133,9 +133,12 @@ needs = ["build/flow/metal/final/umve.def", "build/flow/metal/src/design.json"]
 
 # The change's own checks and function
 
+# One input of the AO22's old-data pair moved to its cluster's tie, so that apb_rdata[2] loses every other
+# register's bit 2. With the term's own input tied instead, the checker finds no relation for the then
+# unobserved synchronizer and gives no answer (exit 2).
 [[fault]]
-name = "read_term_unwired"
-build = "sed -i 's/ ( spare_23_7_ao22 A1 )//' build/flow/metal/final/umve.def"
+name = "old_read_data_tied_low"
+build = "sed -i -e 's/ ( spare_23_7_ao22 B1 )//' -e 's/^\\(    - spare_23_tie \\)/\\1( spare_23_7_ao22 B1 ) /' build/flow/metal/final/umve.def"
 command = "make metal-equiv LEVEL=umve_1100_metal"
 says = "equiv: FAIL, the checker ended with exit 1"
 needs = ["build/flow/metal/final/umve.def", "build/flow/metal/src/design.json"]
