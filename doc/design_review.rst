@@ -245,3 +245,39 @@ The views differ only in width and area (same arcs, 1.345 pJ an edge, 128.9 uW l
      - note
      - Figure fixed; the floorplan check reads 53.7%.
      - ``make check-floorplan`` on the derivative
+
+STALLED in metal
+----------------
+
+The plan of release 1.6, which adds STALLED to both levels of release 1.5 in the metal layers alone, was reviewed.
+Each row is covered on both metal levels by a check or bench run of the whole sign-offs of runs ``stall-1`` (``runs/stall-1.rst``) and ``stall-2``, release 1.6's closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1, read of STATUS while stalled
+     - A read term built from the address bits alone keeps ``apb_rdata[2]`` at 1 after a read of ``STATUS`` while a result waits, and also while the address is parked at 0x04, after a write to ``STATUS`` and through an APB reset with the address at 0x04. Equivalence then fails on the next state of ``apb_rdata[2]``.
+     - high
+     - The term ANDs the D net of ``apb_ready``, not ``apb_write``, the address and the synchronized level, and is ORed into the old D of ``apb_rdata[2]``.
+     - The patched testbench's read and write of ``STATUS`` while stalled (``apb``) and its APB reset mid-stall with the address held at 0x04 (``reset_apb``); equivalence of each metal level's layout with the patched RTL
+   * - S2, order of the synchronizer
+     - A synchronizer's first stage may feed only the next stage. A first stage that ended a scan chain would also drive ``scan_out`` and fail the crossing check.
+     - note
+     - A ``pclk`` spare flop that ends chain 15 becomes the second stage, and the spare picker checks it. On neither level does either flop end a chain.
+     - The crossing check of both metal levels
+   * - S3, bench runs
+     - The bench already has twelve runs, the sign-off's maximum, so STALLED cannot have a run of its own.
+     - note
+     - STALLED's cases go into the existing runs ``reset_core``, ``reset_apb``, ``backpressure`` and ``apb``.
+     - The sign-off bench of both metal levels
+   * - S4, frozen layers
+     - An except list in the frozen check is not needed, since release 1.2 passed ``base_layers`` with none.
+     - note
+     - The ``[frozen]`` table of each metal level's configuration has no except list.
+     - The frozen check, and the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, on both metal levels

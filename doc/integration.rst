@@ -7,6 +7,7 @@ These notes are for release 1.4, the 1.1 GHz speed grade at the power of release
 Release 1.4 adds clock gates to release 1.3 and is cycle for cycle the same at its ports.
 Every figure below comes from release 1.4's closing run ``gates-4`` (``runs/gates-4.rst``) unless another run is named.
 Release 1.5 keeps that layout byte for byte and adds the derivative ``umve_w256`` with four wide plane banks, which the last section but one describes.
+Release 1.6 adds the STALLED bit of ``STATUS`` to both levels as a change in the metal layers alone, which the section on spare cells describes.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -134,7 +135,7 @@ The clock gates open while ``scan_en`` is high.
 Spare cells and the metal revision
 ----------------------------------
 
-A fix in the metal layers alone can use the block's 400 spare cells, about 1% of its cells, which ``make views`` lists in ``spares.txt`` with their places and clocks.
+A fix in the metal layers alone can use the block's spare cells, 400 in all, about 1% of its cells, which ``make views`` lists in ``spares.txt`` with their places and clocks.
 They stand in 40 clusters of ten: a low tie cell that ties every spare input, two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (a 2:1 mux with one of the inverters), an ``XOR2x1`` and an ``SDFHx1`` scan flop.
 The outputs are open, and the gates and ties carry a don't-touch mark through the flow.
 
@@ -151,13 +152,25 @@ Each group's clusters sit at the centres of its cells, so they are densest along
 The spare flops are in the scan chains, so a fix that uses one as a register keeps it testable; take its output from ``QN`` and leave its scan connections as they are.
 To use a spare input, cut it from the cluster's tie net and connect it to the new net.
 
-``REVISION`` at APB offset 0x18 reads 0x0000_0101 in the grade, as in release 1.2, since both carry the same function.
-Tell the grades apart by the name of the hand-off, never by ``REVISION``, and a later fix in the metal layers is made to both under one new metal revision.
-Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low``, except bit 0, which release 1.2 moved to ``u_apb.u_revision.u_bitN_high``, and the unconnected tie of each pair stands beside the driving one.
+``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1 and 0x0000_0101 in the 1.0 GHz block of release 1.2, in the 1.1 GHz grade of releases 1.3 and 1.4 and in both levels of release 1.5.
+The two metal levels of release 1.6 read 0x0000_0102.
+The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
+Tell blocks that read the same value apart by the name of the hand-off, never by ``REVISION``.
+Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low`` or ``u_apb.u_revision.u_bitN_high``, and the unconnected tie of each pair stands beside the driving one.
+Release 1.2 moved bit 0 to its high tie, and release 1.6 moves bit 0 back to its low tie and bit 1 to its high tie.
 A metal fix sets its new revision by moving each changed bit's net from one tie's output to the other's.
 
 Release 1.2 used two spare cells of its own layout for its change in metal.
-The grade carries that change in its RTL, so all 400 of its spare cells are free.
+Both levels of release 1.5 carry that change in their RTL, so all 400 spare cells of each are free.
+
+Release 1.6 uses 17 spare cells on each metal level, and 383 stay free.
+The core register of STALLED is the spare flop of the control cluster nearest the ``res_`` pins (cluster 00 on ``umve_1100_metal``, cluster 02 on ``umve_w256_metal``), with both of its inverters, its XOR2, its NOR2 and its NAND2.
+The synchronizer takes both ``pclk`` spare flops, and the read term nine of the 16 gates of the two APB clusters.
+No ``pclk`` spare flop is left on either metal level, so a later fix that needs a register on ``pclk`` has none.
+The ``spares.txt`` of each metal level's views marks every used cell, and Caserta-UMVE specification, STALLED in metal, gives the logic and the cells.
+Each metal level keeps every cell, place, pin and clock-tree wire of its parent level, and ``make views`` writes its views into ``build/flow/metal/final/views/`` or ``build/w256/flow/metal/final/views/``, with the same file names as the parent's.
+The grade's metal level draws 85.83 mW on the workload and the derivative's 79.44 mW, as their parents do, with a worst setup of +24.0 ps and +20.7 ps at SS, a worst hold of +6.4 ps and +6.5 ps at FF and a static drop of 1.34% and 0.72% (run ``stall-1``, ``runs/stall-1.rst``).
+The derivative's worst setup is now ``res_ready`` into the result queue's entry gate, which lost 3 ps to the load of the first delay inverter.
 
 Power
 -----
@@ -187,7 +200,7 @@ The wide-bank derivative
 ------------------------
 
 ``umve_w256`` is a derivative of release 1.4 whose plane memory is four ``fakeram7_256x256`` macros in place of eight ``fakeram_256x128``.
-It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads 0x0000_0101 in both, so tell them apart by the name of the hand-off.
+It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads the same in both (0x0000_0101, and 0x0000_0102 on their metal levels), so tell them apart by the name of the hand-off.
 The only change at your top is the memory list: the derivative's hand-off holds four wide plane banks and the source buffer, five macros, where the grade holds nine.
 ``make views`` writes its views into ``build/w256/flow/final/views/`` beside the grade's, with the same file names.
 Every figure below comes from its run ``w256-4`` (``runs/w256-4.rst``), and those that rest on the SRAMs' views are estimates.

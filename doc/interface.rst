@@ -195,7 +195,7 @@ Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 Offset   Register           Access  Domain    Fields
 =======  =================  ======  ========  =============================================================
 0x00     ``CTRL``           RW      APB       bit 0 ENABLE, reset 1: the engine may start CUs
-0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine
+0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine; bit 2 STALLED: a result waits at the result port (release 1.6)
 0x08     ``ERROR``          RW1C    APB       bit 0 PLANE_FRAME, bit 1 SOURCE_FRAME, bit 2 COUNT_PASSED; write 1 to clear
 0x0C     ``CU_COUNT``       RO      core      results transferred since the core reset
 0x10     ``INVALID_COUNT``  RO      core      candidates outside the window; see below for each metal revision
@@ -208,9 +208,21 @@ Writes to read-only registers are ignored.
 The error flags are sticky; an event on the same edge as a write that clears its flag leaves the flag set.
 
 ``REVISION`` names the function that software sees, not the layout that carries it.
-It reads 0x0000_0100 in release 1.1 (base revision 1, metal revision 0) and 0x0000_0101 from release 1.2 on (base revision 1, metal revision 1).
-The 1.0 GHz block of release 1.2 and the 1.1 GHz speed grade of release 1.3 carry the same function, so both read 0x0000_0101, and a later fix in the metal layers is made to both under one new metal revision.
-The two grades are told apart by the name of their hand-off and by the chip's own identification, never by ``REVISION``.
+The register came with release 1.1, and every release since has base revision 1:
+
+=========================================================  ===============  ===============
+Release and level                                          ``REVISION``     Metal revision
+=========================================================  ===============  ===============
+1.1                                                        0x0000_0100      0
+1.2, the 1.0 GHz block                                     0x0000_0101      1
+1.3 and 1.4, the 1.1 GHz speed grade                       0x0000_0101      1
+1.5, ``umve_1100`` and ``umve_w256``                       0x0000_0101      1
+1.6, ``umve_1100_metal`` and ``umve_w256_metal``           0x0000_0102      2
+=========================================================  ===============  ===============
+
+The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
+Release 1.6 moves bit 0 of the metal revision back to its low tie and bit 1 to its high tie.
+Blocks that read the same value are told apart by the name of their hand-off and by the chip's own identification, never by ``REVISION``.
 Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
 ``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
 
@@ -220,6 +232,7 @@ Each bit of the metal revision comes from its own pair of tie cells, one high an
 - Metal revision 1 (release 1.2) counts only the candidates that fell outside the window in a correctly framed CU. The candidates of a misframed CU are not counted, since ``ERROR`` already reports the framing fault.
   Whether a candidate is counted follows the framing of the candidate's own CU, also where a misframed CU directly follows a framed one or precedes it.
   The result, its cost and index, the error flags and the other counters are the same in both revisions.
+- Metal revision 2 (release 1.6) counts as metal revision 1.
 
 Software that reads ``INVALID_COUNT`` should read ``REVISION`` first to know which rule applies.
 
@@ -230,6 +243,22 @@ An access to a core-domain register while CORE_RESET is set completes with ``apb
 
 IDLE is set while the engine holds no descriptor, no CU in flight, no result and no plane or source load.
 Clearing ENABLE stops the engine at the next CU boundary: the CU being searched finishes, and loads, descriptors and decisions are still accepted while there is room.
+
+STALLED is set when a result waits at the result port (``res_valid`` high and ``res_ready`` low) as the core clock domain saw it at its last ``clk`` edge.
+A core-side register takes that level at each ``clk`` edge, and a two-flop synchronizer passes it to the APB domain, so STALLED lags the port by up to three ``pclk`` cycles, like IDLE.
+When a pipe of the encoder hangs, your firmware can read STALLED to tell whether mode decision has stopped taking results.
+Releases before 1.6 read bit 2 as 0, so read ``REVISION`` first to know whether STALLED is there.
+A write to ``STATUS`` is ignored, and a read returns STALLED in its own access only, with ``apb_rdata`` low again after the access.
+
+During a core reset alone, the core-side register holds 0, as ``res_valid`` is low then too.
+The register and the flag behind CORE_RESET are taken at the same ``clk`` edge and pass through equal two-flop synchronizers, so a read that returns CORE_RESET = 1 returns STALLED = 0.
+At the start of a core reset, STALLED may still read 1 for up to three ``pclk`` cycles, just as CORE_RESET may still read 0.
+In the first ``pclk`` cycle after a core reset of three ``pclk`` cycles or more ends, STALLED reads 0, because no result can wait yet.
+After a shorter core reset a 1 from before it may still be in the synchronizer, and STALLED reads 0 at most three ``pclk`` cycles after the reset ends.
+
+During an APB reset alone, no transfer completes, and ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` stay low, also with ``apb_sel`` high and the address held at 0x04.
+STALLED's synchronizer on the APB side needs no reset, since ``apb_rdata`` is low in an APB reset anyway.
+It keeps following the core through the reset, so a read of ``STATUS`` in the first ``pclk`` cycle after the APB reset ends already returns the current STALLED.
 
 Resets
 ------

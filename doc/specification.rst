@@ -270,7 +270,7 @@ Each reset is synchronized by two flops in its own domain and used synchronously
 In ``scan_mode`` the synchronizer is bypassed by the reset port.
 Every clock-gate wrapper enables its gate while its domain's reset is asserted, so the reset reaches every register.
 
-Static control and status bits (ENABLE, IDLE, CORE_RESET) cross through two-flop synchronizers.
+Static control and status bits (ENABLE, IDLE, CORE_RESET, and STALLED on the metal levels of release 1.6) cross through two-flop synchronizers.
 Events (the error flags) cross as a four-phase request and acknowledge whose reset value is idle on both sides, so a reset of either domain alone never creates an event.
 A toggle is not used, because a reset of its source alone would look like an event.
 Counters cross as a snapshot under such a handshake.
@@ -395,7 +395,50 @@ The spare flops hang on the ungated branches of their clock's tree.
 Release 1.2 is the first such fix: ``INVALID_COUNT`` stops counting the candidates of a misframed CU, as the interface description specifies for metal revision 1.
 One inverter and one AO22 of a spare cluster among the control logic AND the invalid-candidate strobe with the CU's framing, and bit 0 of the metal revision moves to its high tie.
 The change kept every cell, place, pin and clock-tree wire of release 1.1, routed only the nets whose pins changed, and kept their wiring above M4, so that only the masks M1 to M4 and V1 to V3 changed (``runs/metal-1.rst``).
-The sources now carry that change in the RTL itself, bit 0 of the metal revision included, and the 1.1 GHz grade is laid out from them anew with all 400 spare cells free.
+The sources now carry that change in the RTL itself, bit 0 of the metal revision included, and both levels of release 1.5 are laid out from them anew with all 400 spare cells free.
+
+STALLED in metal
+~~~~~~~~~~~~~~~~
+
+Release 1.6 is the second fix.
+It adds bit 2 of ``STATUS``, STALLED, to both levels of release 1.5, as specified in Caserta-UMVE interface, APB registers.
+The base masks of both levels are out, so the change is made in the metal layers alone on each level's final layout, with spare cells.
+The sources of release 1.5 stay as they are, so that both of its levels still build byte for byte, and the change's RTL and testbench are kept as patches that the build applies to a copy of them.
+The release 1.6 configurations are the two metal levels, ``umve_1100_metal`` on the grade and ``umve_w256_metal`` on the derivative.
+Equivalence compares each metal level's layout with the synthesis of the patched RTL.
+
+The core-side register is the spare flop of the control cluster nearest the ``res_`` pins.
+``res_valid`` and ``res_ready`` are taken inside their port buffers, so the port nets stay as they are.
+``res_ready`` passes the cluster's two inverters and its XOR2 (the other input left on the tie) into a NOR2 with the core reset, and a NAND2 of its output and ``res_valid`` drives the flop's D.
+The flop's QN is therefore high when a result waits and the core is out of reset.
+The three cells delay ``res_ready`` for the register's hold, because its input budget starts at the mean clock arrival with no delay.
+Without them the grade's register had 2.3 ps of hold slack at the fast corner in the flow's timing, and with the two inverters alone 4.2 ps in the sign-off, against the 3.9 ps that it asks.
+With all three, the register's hold at FF is 22.7 ps on the grade and 37.0 ps on the derivative, and its setup at SS 152.8 ps and 128.3 ps, timed with the sign-off's parasitics of run ``stall-1``.
+
+On the APB side, both ``pclk`` spare flops, in series with nothing between them, form the synchronizer.
+A synchronizer's first stage may feed only the next stage, so a flop that ends scan chain 15, whose QN also drives ``scan_out[15]``, would be taken as the second stage.
+On neither level does either flop end a chain.
+The read term is the D net of ``apb_ready`` (``apb_sel`` and not ``apb_enable``, out of APB reset) ANDed with not ``apb_write``, with ``apb_addr[7:2]`` = 000001 and with the synchronized level, and an AO22 ORs it into the old D of ``apb_rdata[2]``.
+The access strobe must be part of the term, because a term of the address bits alone would hold ``apb_rdata[2]`` high after the access.
+The term takes nine of the 16 gates of the two APB clusters: two NOR2, two NAND2, two AOI22 used as NOR2s with their pairs joined, one OAI22 used as a NAND2, one inverter and the AO22.
+
+Each metal level uses 17 spare cells, six in the core cluster (the flop, both inverters, the XOR2, the NOR2 and the NAND2) and eleven in the APB clusters (both flops and the nine gates):
+
+===================  ===================  ===================  ==========================================
+Metal level          Core register        Cluster, distance    Synchronizer, first then second stage
+                                          to the result pins
+===================  ===================  ===================  ==========================================
+``umve_1100_metal``  ``spare_00_9_sdfh``  00, 16.1 um          ``spare_22_9_sdfh``, ``spare_23_9_sdfh``
+``umve_w256_metal``  ``spare_02_9_sdfh``  02, 13.6 um          ``spare_23_9_sdfh``, ``spare_22_9_sdfh``
+===================  ===================  ===================  ==========================================
+
+Bit 0 of the metal revision moves back to its low tie and bit 1 to its high tie, so ``REVISION`` reads 0x0000_0102.
+
+The change is a scripted stage on each level's final database.
+It picks the spare cells by query from their places, with the delay cells for the hold budget, cuts their inputs from the cluster's tie net, connects them and moves the two revision ties.
+It then routes only the nets whose pins changed, keeping each such net's wiring above M4, or above M3 where that keeps the net in one piece, and writes the final database, the GDS and the views.
+Every cell, place, pin and clock-tree wire of the parent level is kept.
+As in release 1.2, only M1 to M4 and V1 to V3 change on both levels, which ``make check-masks`` shows against each parent's GDS (run ``stall-1``).
 
 Floorplan
 ---------
