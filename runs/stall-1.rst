@@ -43,6 +43,28 @@ Read term               three gates of cluster 22 and    six gates of cluster 22
                         six of cluster 23                three of cluster 23
 ======================  ===============================  ===============================
 
+The 36 touched nets of each level, with an asterisk where the net keeps wiring above M4 (above M3 for revision bit 0's):
+
+==========================  ===============================================  ===============================================
+Group                       Grade                                            Derivative
+==========================  ===============================================  ===============================================
+res_ready and its delay     ``net5776``, ``eco_ready_inverted``,             ``net4685*``, ``eco_ready_inverted``,
+                            ``eco_ready_restored``, ``eco_ready_delayed``    ``eco_ready_restored``, ``eco_ready_delayed``
+rst, res_valid, core gates  ``net5166``, ``net5956``, ``eco_stall_ready``,   ``net3244*``, ``net4865``, ``eco_stall_ready``,
+                            ``eco_stall_next``                               ``eco_stall_next``
+Synchronizer (the spare     ``spare_00_9_sdfh_scan*``,                       ``spare_02_9_sdfh_scan``,
+flops' QN nets)             ``spare_22_9_sdfh_scan*``,                       ``spare_23_9_sdfh_scan*``,
+                            ``spare_23_9_sdfh_scan*``                        ``spare_22_9_sdfh_scan``
+Address and write inputs    ``net5373`` to ``net5378``, ``net5384``          ``net4275`` to ``net4280``, ``net4286``
+Read term                   ``eco_read_n1`` to ``n3``, ``m1`` to ``m3``,     ``eco_read_n1`` to ``n3``, ``m1`` to ``m3``,
+                            ``t1``, ``t2``, ``u_apb._0243_*`` (apb_ready's   ``t1``, ``t2``, ``u_apb._0245_*`` (apb_ready's
+                            D), ``u_apb._0260_`` (old D), ``eco_rdata_2``    D), ``u_apb._0261_`` (old D), ``eco_rdata_2``
+Tie nets of used clusters   ``spare_00_tie``, ``spare_22_tie``,              ``spare_02_tie``, ``spare_22_tie``,
+                            ``spare_23_tie``                                 ``spare_23_tie``
+Revision ties               ``u_apb.u_revision._01_*``, ``u_apb._0239_``,    ``u_apb.u_revision._01_*``, ``u_apb._0241_``,
+                            ``u_apb.u_revision._02_``, ``u_apb._0251_``      ``u_apb.u_revision._02_``, ``u_apb._0252_``
+==========================  ===============================================  ===============================================
+
 Hold at the core register
 -------------------------
 
