@@ -50,6 +50,7 @@ w256-4      GDS, whole sign-off          +23.7     0          +6.5       0      
 w256-5      clean build, both levels     +23.7     0          +6.5       0         0               42,410        7,606               ``w256-5.rst``
 stall-1     metal change, grade          +24.0     0          +6.4       0         0               42,655        7,602               ``stall-1.rst``
 stall-1     metal change, derivative     +20.7     0          +6.5       0         0               42,410        7,606               ``stall-1.rst``
+stall-2     clean build, four levels     +20.7     0          +6.4       0         0               42,655        7,602               ``stall-2.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
@@ -60,4 +61,4 @@ The synthesis slack of synth-1 is the synthesizer's own estimate by ideal clocks
 ports-1 is release 1.2's routed database timed by ``scripts/class_slack.tcl`` under the 1.1 GHz grade's constraints, with the parasitics of run ``metal-3``. From grade-1 on the runs are of the 1.1 GHz grade, timed at 909 ps, and pi-1 ran at 4 threads.
 power-1 rebuilt release 1.3 to measure its power by unit. From gates-1 on the runs carry the clock gates of release 1.4, and gates-1 and recover-1 ran the sign-off's power and slack checks alone.
 From w256-1 on the rows are of the derivative ``umve_w256`` with four 256x256 plane banks; w256-5 also rebuilt the grade, whose figures are gates-4's. w256-2 gives the flow's own figures, and w256-1 those of a sign-off of the power, drop, slack, clock and electrical checks alone.
-stall-1 is release 1.6's change in metal alone on the final databases of gates-4 and w256-4, with the whole sign-offs of ``signoff/umve_1100_metal.toml`` and ``signoff/umve_w256_metal.toml``; only the touched nets were routed, so no overflow is given.
+stall-1 is release 1.6's change in metal alone on the final databases of gates-4 and w256-4, with the whole sign-offs of ``signoff/umve_1100_metal.toml`` and ``signoff/umve_w256_metal.toml``; only the touched nets were routed, so no overflow is given. stall-2 rebuilt all four configurations, and its row gives the worst setup and hold over them and the grade's cells; each configuration's figures are those of gates-4, w256-4 and stall-1.
