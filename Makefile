@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include Makefile.flow
 -include Makefile.checks
-include Makefile.eco
+include tests/apb_unit.mk
 
 .PHONY: all model-test cases-check bench early gate ci signoff signoff-level views pin-table
 
@@ -21,9 +21,9 @@ cases-check:
 	diff -r tests/cases build/cases
 	@echo "cases: tests/cases matches its generator"
 
-# RTL testbench, coverage and mutants, as the sign-off runs them; a metal level's on its patched sources
-bench: $(if $(METAL_LEVEL),$(CHANGE_DESIGN))
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL_NAME)-bench
+# RTL testbench, coverage and mutants, as the sign-off runs them
+bench:
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)-bench
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
@@ -38,10 +38,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
 	echo "signoff: every level passed, $(LEVELS)"
 
-SIGNOFF_OUT = build/signoff/$(LEVEL_NAME)
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 FINAL_CHECKS = check-floorplan check-slvt check-sram-gates check-fanout check-stages check-scan check-xprop check-idle-gap check-gates equiv check-views check-leakage
 
-ifndef METAL_LEVEL
 signoff-level:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) --no-print-directory finish
@@ -52,35 +51,10 @@ signoff-level:
 	done; \
 	echo "signoff: $(LEVEL), the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
 	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
-else
-# A metal level starts from its parent's final database, which the parent's own run left in the folder
-# (or which its steps rebuild here), and its checks run as the parent's on the changed layout and the
-# patched sources, with the mask check beside them.
-METAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-METAL_CHECK_ARGS = LEVEL=$(LEVEL) DESIGN_JSON=$(CHANGE_DESIGN) RTL_FILES="$(CHANGE_RTL_FILES)" \
-	CHECK_DEF=$(CHANGE_DEF) CHECK_DIR=$(CHANGE_DIR)/checks CHECK_START_DEF=$(FLOW_DIR)/floorplan/umve.def \
-	CHECK_SPEF=$(METAL_SPEF) LEAKAGE_DEF=$(CHANGE_DEF)
-# One project check on the changed layout and patched sources, as make metal-check-scan
-metal-%: $(CHANGE_DESIGN)
-	@$(MAKE) --no-print-directory $* $(METAL_CHECK_ARGS)
-
-signoff-level:
-	$(MAKE) --no-print-directory finish LEVEL=$(LEVEL)
-	rm -rf $(CHANGE_DIR)
-	$(MAKE) --no-print-directory change-finish
-	@set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) | tee $(CHANGE_DIR)/signoff.log; \
-	verdict=$$?; failed=0; for check in $(FINAL_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(METAL_CHECK_ARGS) || failed=$$((failed + 1)); \
-	done; \
-	$(MAKE) --no-print-directory check-masks || failed=$$((failed + 1)); \
-	echo "signoff: $(LEVEL_NAME), the sign-off command ended with exit $$verdict, and $$failed of the project's own checks failed"; \
-	[ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
-endif
 
 # Hand-off views of every level
 views:
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory $$(case $$level in *_metal) echo change-views ;; *) echo level-views ;; esac) \
-	    LEVEL=$$level || exit 1; done
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory level-views LEVEL=$$level || exit 1; done
 
 # Pin table of the integration notes, from the final layout of a named run
 PIN_TABLE_RUN ?= $(error give PIN_TABLE_RUN, the name of the run whose layout is in $(FLOW_DIR))
@@ -94,14 +68,12 @@ gate:
 	@grep "^gate" $(FLOW_DIR)/place/gate.log
 
 # Continuous integration: every step runs, at each level, and the last line counts them
-# A metal level adds its lock, design, bench, coverage and mutants on the patched sources.
-CI_STEPS = model-test cases-check
+CI_STEPS = model-test cases-check apb-unit apb-unit-broken
 CI_LEVEL_STEPS = bench place gate equiv early check-floorplan check-slvt check-xprop
-CI_METAL_STEPS = bench
 
 ci:
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS) $(foreach level,$(LEVELS),$(addprefix $(level):,$(if $(filter %_metal,$(level)),$(CI_METAL_STEPS),$(CI_LEVEL_STEPS)))); do \
+	for step in $(CI_STEPS) $(foreach level,$(LEVELS),$(addprefix $(level):,$(CI_LEVEL_STEPS))); do \
 	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:} ;; *) level=$(LEVEL); target=$$step ;; esac; \
 	    echo "ci: step $$step"; \
 	    start=$$(date +%s); \

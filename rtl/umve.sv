@@ -575,6 +575,8 @@ module umve #(
     .cu_count           (cu_count),
     .invalid_count      (invalid_count),
     .dec_count          (dec_count),
+    .res_valid          (res_valid),
+    .res_ready          (res_ready),
     .scan_en            (scan_en)
   );
 

@@ -23,6 +23,8 @@ module umve_apb (
   input  logic [31:0] cu_count,
   input  logic [31:0] invalid_count,
   input  logic [31:0] dec_count,
+  input  logic        res_valid,
+  input  logic        res_ready,
   input  logic        scan_en
 );
 
@@ -51,9 +53,22 @@ module umve_apb (
     end
   end
 
+  // A result waits at the result port, as the core saw it at its last clock edge (STATUS.STALLED).
+  // The port's res_valid is already low while the core is in reset, and the register holds 0 then.
+  logic stalled_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stalled_held <= 1'b0;
+    end else begin
+      stalled_held <= res_valid && !res_ready;
+    end
+  end
+
   // Bring the core reset into the APB domain
   logic core_reset_seen;
   logic idle_seen;
+  logic stalled_seen;
 
   // Keep this synchronizer out of the APB reset. Its output resets the APB side of both handshakes,
   // which keep running through an APB reset so that a counter read right after it is still fresh.
@@ -69,6 +84,15 @@ module umve_apb (
     .rst      (prst),
     .async_in (idle_held),
     .sync_out (idle_seen)
+  );
+
+  // Keep this synchronizer out of the APB reset, as the core reset's: apb_rdata is low in an APB reset,
+  // and the level is read only through it.
+  umve_sync u_stalled_sync (
+    .clk      (pclk),
+    .rst      (1'b0),
+    .async_in (stalled_held),
+    .sync_out (stalled_seen)
   );
 
   // Bring ENABLE into the core domain
@@ -196,7 +220,9 @@ module umve_apb (
   always_comb begin
     case (word)
       CTRL: read_value = {31'd0, control_enable};
-      STATUS: read_value = {30'd0, idle_seen, core_reset_seen};
+      // The core reset's flag and STALLED's register change at one clk edge but pass separate
+      // synchronizers, so a read could see both set: STALLED reads 0 whenever CORE_RESET reads 1.
+      STATUS: read_value = {29'd0, stalled_seen && !core_reset_seen, idle_seen, core_reset_seen};
       ERROR: read_value = {29'd0, error_flags};
       CU_COUNT: read_value = counter_copy[31:0];
       INVALID_COUNT: read_value = counter_copy[63:32];

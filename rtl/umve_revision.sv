@@ -7,11 +7,11 @@ module umve_revision (
   // Give each bit a low and a high tie cell side by side
   // The bit is wired to one of the pair, so that a change in metal alone flips it by moving that one
   // connection. Both cells are kept through synthesis and every repair.
-  // Metal revision 1: bit 0 moves to its high tie
-  TIELOx1_ASAP7_75t_R u_bit0_low (.L ());
-  TIEHIx1_ASAP7_75t_R u_bit0_high (.H (metal_revision[0]));
-  TIELOx1_ASAP7_75t_R u_bit1_low (.L (metal_revision[1]));
-  TIEHIx1_ASAP7_75t_R u_bit1_high (.H ());
+  // Metal revision 2: bit 0 moves back to its low tie, and bit 1 to its high tie
+  TIELOx1_ASAP7_75t_R u_bit0_low (.L (metal_revision[0]));
+  TIEHIx1_ASAP7_75t_R u_bit0_high (.H ());
+  TIELOx1_ASAP7_75t_R u_bit1_low (.L ());
+  TIEHIx1_ASAP7_75t_R u_bit1_high (.H (metal_revision[1]));
   TIELOx1_ASAP7_75t_R u_bit2_low (.L (metal_revision[2]));
   TIEHIx1_ASAP7_75t_R u_bit2_high (.H ());
   TIELOx1_ASAP7_75t_R u_bit3_low (.L (metal_revision[3]));

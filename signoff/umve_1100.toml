@@ -135,8 +135,8 @@ reason = "APB addresses are of 32-bit words, only bits 2:0 of a write hold writa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.control_enable", "u_apb.idle_held", "u_apb.u_counter_handshake.acknowledge", "u_apb.u_counter_handshake.request", "u_apb.u_error_handshake.acknowledge", "u_apb.u_error_handshake.request"]
-reason = "ENABLE and IDLE are static levels, and the two handshakes' request and acknowledge are four-phase levels; each enters a two-flop synchronizer"
+from = ["u_apb.control_enable", "u_apb.idle_held", "u_apb.stalled_held", "u_apb.u_counter_handshake.acknowledge", "u_apb.u_counter_handshake.request", "u_apb.u_error_handshake.acknowledge", "u_apb.u_error_handshake.request"]
+reason = "ENABLE, IDLE and STALLED are levels, and the two handshakes' request and acknowledge are four-phase levels; each enters a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -173,12 +173,12 @@ reason = "the core reset enters its own two-flop synchronizer; the scan-mode byp
 figure = "ir_drop_pct"
 max = 1.43
 
-# Release 1.4 brings the grade's workload power back to release 1.2's 96.1 mW at 1.0 GHz, the envelope
-# that the encoder's four search pipes were planned with, without giving up release 1.3's timing margins
-# (setup +11.3 ps at SS, hold +3.9 ps at FF).
+# Release 1.7 lays the block out anew with STALLED in the sources, so its power may move by the spread seen
+# between layouts of one RTL: release 1.6's 85.83 mW plus about 2% of the cells' own share. Release 1.3's
+# timing margins stay (setup +11.3 ps at SS, hold +3.9 ps at FF).
 [[goal]]
 figure = "power_mw"
-max = 96.1
+max = 86.2
 
 [[goal]]
 figure = "setup_slack_ns"
