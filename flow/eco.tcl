@@ -234,6 +234,72 @@ proc clear_around {names reach} {
     return $cleared
 }
 
+# Undo the power recovery's resizes behind each setup end that it left under the margin
+# The repair itself takes back every resize when a single end misses its margin, so it is given a lower
+# one and the ends under the real margin get back the cells of their worst path first, then those of
+# their whole fan-in cone if that is not enough.
+proc end_slack {pin} {
+    set slack inf
+    foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+        set slack [get_property $path slack]
+    }
+    return $slack
+}
+proc undo_resizes {masters cells} {
+    set undone 0
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {![dict exists $masters $name]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        set old [dict get $masters $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $old && ![$inst isDoNotTouch]} {
+            replace_cell $name $old
+            incr undone
+        }
+    }
+    return $undone
+}
+proc undo_recovery {masters margin} {
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+            incr resized
+        }
+    }
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set on_paths 0
+    set in_cones 0
+    set cone_ends 0
+    set left {}
+    foreach path $ends {
+        set pin [get_property $path endpoint]
+        if {[end_slack $pin] >= $margin} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] points] {
+            lappend cells {*}[get_cells -quiet -of_objects [get_property $point pin]]
+        }
+        incr on_paths [undo_resizes $masters $cells]
+        if {[end_slack $pin] < $margin} {
+            incr in_cones [undo_resizes $masters [get_fanin -to $pin -flat -only_cells]]
+            incr cone_ends
+        }
+        if {[set slack [end_slack $pin]] < $margin} {
+            lappend left [format "%s %.1f" [get_full_name $pin] $slack]
+        }
+    }
+    puts "eco: power recovery resized $resized cells, and left [llength $ends] setup ends under its $margin ps margin"
+    puts "eco: $on_paths resizes undone on those ends' worst paths, and $in_cones more in the fan-in cones of $cone_ends ends"
+    puts "eco: [llength $left] ends still under the margin[expr {[llength $left] ? ": [join [lrange $left 0 9] {, }]" : ""}]"
+    if {$resized == 0} {
+        puts "eco: power recovery changed no cell"
+    }
+}
+
 # Repair, place and route in rounds while anything is open
 remove_filler_cells
 lassign [snapshot] routed_masters
@@ -266,7 +332,8 @@ for {set round 1} {$round <= $eco_rounds && ([open_count $items] || ($round == 1
         puts "eco: [llength $lane_cone] cells in the lane stages' cones kept from power recovery"
         set port_nets [get_nets -of_objects [get_ports *]]
         set_dont_touch $port_nets
-        repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+        repair_timing -recover_power $eco_recover_power -setup_margin [expr {$eco_recover_margin - $eco_recover_guard}]
+        undo_recovery $masters $eco_recover_margin
         unset_dont_touch $port_nets
         foreach inst $lane_cone {
             $inst setDoNotTouch 0
@@ -279,17 +346,19 @@ for {set round 1} {$round <= $eco_rounds && ([open_count $items] || ($round == 1
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
     if {[dict get $items ss_setup_ends] + [dict get $items ff_setup_ends]} {
-        repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+        repair_timing -setup -setup_margin [expr {$eco_setup_limit + $eco_setup_margin}] -sequence $eco_setup_moves
     }
 
     # Repair hold where it misses, also after setup repair
     # Only the ends that miss are padded, since padding every narrow end as well took 1,128 delay cells
-    # for three ends that missed.
+    # for three ends that missed. The repair keeps setup at the setup repair's aim, since with no setup
+    # margin it sized an input's shared buffer into a delay cell and left an end at 6.4 ps.
     lassign [slack_misses ss min $eco_hold_limit] worst ss_hold
     lassign [slack_misses ff min $eco_hold_limit] worst ff_hold
     if {$ss_hold + $ff_hold} {
         unset_dont_use [get_lib_cells $hold_delay_cells]
-        repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin [expr {$eco_setup_limit + $eco_setup_margin}] \
+            {*}$::hold_repair_options
         set_dont_use [get_lib_cells $hold_delay_cells]
     }
 

@@ -34,6 +34,12 @@ write_def [file join $stage_dir $top.def]
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] {*}$::extract_timing_options
 
+# Read the constraints again, so that the port budgets count from the mean clock arrival on these wires
+# Read only before extraction, the budgets took a reference register off the mean, and this report read
+# an input port's setup 13.7 ps under the ECO stage's.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Report routed timing at both corners
 set report [file join $stage_dir timing.txt]
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report

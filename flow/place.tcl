@@ -50,7 +50,7 @@ proc spread {points count} {
 set spare_cluster 0
 set spare_cells 0
 set scan_enable_net [[$block findBTerm scan_en] getNet]
-foreach {group pattern count clock} $spare_groups {
+foreach {group pattern count clock flop_count} $spare_groups {
     set points {}
     foreach inst [$block getInsts] {
         if {[regexp $pattern [$inst getName]]} {
@@ -64,7 +64,11 @@ foreach {group pattern count clock} $spare_groups {
     set clock_net [[$block findBTerm $clock] getNet]
     foreach centre [spread $points $count] {
         set prefix [format "spare_%02d" $spare_cluster]
-        set masters [concat [list $spare_tie] [lmap gate $spare_gates {format "%s_ASAP7_75t_R" $gate}] [list $spare_flop]]
+        set gates [expr {$clock eq "pclk" ? $spare_pclk_gates : $spare_gates}]
+        set masters [concat [list $spare_tie] [lmap gate $gates {format "%s_ASAP7_75t_R" $gate}] [lrepeat $flop_count $spare_flop]]
+        if {[llength $masters] != 10} {
+            error "spares: group $group has clusters of [llength $masters] cells"
+        }
         set width 0
         foreach master $masters {
             incr width [[$db findMaster $master] getWidth]
@@ -101,7 +105,7 @@ foreach {group pattern count clock} $spare_groups {
         $tie_net setDoNotTouch 1
         incr spare_cluster
     }
-    puts "spares: $count clusters among the $group cells, flops on $clock"
+    puts "spares: $count clusters among the $group cells, [expr {$count * $flop_count}] flops on $clock"
 }
 puts "spares: $spare_cells cells in $spare_cluster clusters"
 
@@ -173,6 +177,11 @@ proc crossing_behind {net clock depth} {
 proc first_stage {flop clock} {
     set net [[$flop findITerm D] getNet]
     expr {$net ne "NULL" && ([reset_port_behind $net] || [crossing_behind $net $clock 6])}
+}
+
+# A spare flop may become a synchronizer's first stage in a later change in metal, so none ends a chain
+proc may_end_chain {flop clock} {
+    expr {![string match spare_* [$flop getName]] && ![first_stage $flop $clock]}
 }
 
 set flops(clk) {}
@@ -257,9 +266,9 @@ proc remove_unread {net} {
 # The RTL ties scan_out low. The port moves onto the chain, and the tie is removed.
 proc stitch {chain members clock} {
     set count [llength $members]
-    for {set last [expr {$count - 1}]} {$last > 0 && [first_stage [lindex $members $last 0] $clock]} {incr last -1} {}
+    for {set last [expr {$count - 1}]} {$last > 0 && ![may_end_chain [lindex $members $last 0] $clock]} {incr last -1} {}
     if {$last != $count - 1} {
-        puts "scan: chain $chain ends on [[lindex $members $last 0] getName], as the flops after it are first stages"
+        puts "scan: chain $chain ends on [[lindex $members $last 0] getName], as the flops after it are first stages or spares"
         set members [concat [lrange $members 0 $last-1] [lrange $members $last+1 end] [list [lindex $members $last]]]
     }
     set previous [port_net "scan_in\[$chain\]"]
@@ -380,29 +389,60 @@ optimize_mirroring
 check_placement
 global_connect
 
-# Set each revision bit's high tie beside its low one
-# Placement takes the unconnected high ties anywhere, while a change in metal alone needs the pair close.
-# They move once the rest is legal, so that the other cells keep their places.
+# Set each revision bit's open tie beside the one that drives the bit
+# Placement takes the unconnected ties anywhere, while a change in metal alone needs each pair close. The
+# open tie is the one whose output has no net or no load. They move once the rest is legal, so that the
+# other cells keep their places.
+proc tie_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+    }
+    return $loads
+}
+set tie_pairs {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set low [$block findInst u_apb.u_revision.u_bit${bit}_low]
     set high [$block findInst u_apb.u_revision.u_bit${bit}_high]
     if {$low eq "NULL" || $high eq "NULL"} {
         error "place: revision bit $bit lacks a tie cell"
     }
-    lassign [$low getLocation] x y
-    $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+    set low_loads [tie_loads $low]
+    set high_loads [tie_loads $high]
+    if {([llength $low_loads] > 0) == ([llength $high_loads] > 0)} {
+        error "place: revision bit $bit has [llength $low_loads] loads on its low tie and [llength $high_loads] on its high tie"
+    }
+    if {[llength $low_loads]} {
+        lassign [list $low $high $low_loads] driver open loads
+    } else {
+        lassign [list $high $low $high_loads] driver open loads
+    }
+    lassign [$driver getLocation] x y
+    $open setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    lappend tie_pairs $bit $driver $open $loads
 }
 detailed_placement
 check_placement
 
-# Report how far each revision bit's ties stand apart
-set tie_gap 0.0
-for {set bit 0} {$bit < 8} {incr bit} {
-    lassign [[$block findInst u_apb.u_revision.u_bit${bit}_low] getLocation] low_x low_y
-    lassign [[$block findInst u_apb.u_revision.u_bit${bit}_high] getLocation] high_x high_y
-    set tie_gap [expr {max($tie_gap, double(abs($high_x - $low_x) + abs($high_y - $low_y)) / $dbu)}]
+# Report each pair's gap and the distance from its driving tie to its farthest load
+foreach {bit driver open loads} $tie_pairs {
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$open getLocation] open_x open_y
+    set reach 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set reach [expr {max($reach, double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu)}]
+    }
+    puts [format "place: revision bit %d driven by %s, open tie %.2f um away, load %.2f um away" $bit \
+        [lindex [split [$driver getName] _] end] [expr {double(abs($open_x - $driver_x) + abs($open_y - $driver_y)) / $dbu}] $reach]
 }
-puts [format "place: revision ties at most %.2f um apart" $tie_gap]
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement

@@ -156,17 +156,20 @@ set place_density 0.55
 set place_seed 1
 
 # Spare cells
-# About 1% of the cells, in clusters of a tie cell, eight gates and a scan flop, placed after global
-# placement. Fixes are likeliest in control, so the control units hold 22 clusters and the APB 2 with
-# pclk flops, and the lanes, column alignment, source array and gather buffer 16 among them. Two
-# inverters and the AO22 make a 2:1 mux, which the kit lacks.
+# About 1% of the cells, in clusters of ten placed after global placement. A cluster holds a tie cell,
+# gates and scan flops. Fixes are likeliest in control, so the control units hold 22 clusters, and the
+# lanes, column alignment, source array and gather buffer 16 among them, each with eight gates and one
+# flop on clk. The APB's two clusters give up their AOI22 for a second flop on pclk, so that a change in
+# metal finds two flops for a synchronizer and one for a register behind it. Two inverters and the AO22
+# make a 2:1 mux, which the kit lacks.
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_gates {INVx2 INVx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
 set spare_flop SDFHx1_ASAP7_75t_R
+set spare_gates {INVx2 INVx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
+set spare_pclk_gates {INVx2 INVx2 NAND2x1 NOR2x1 OAI22x1 AO22x1 XOR2x1}
 set spare_groups {
-    control {^(u_issue|u_cand_gen|u_history|u_datapath\.u_accumulate|u_desc_queue|u_result_queue|u_counters|u_source_ctrl)\.} 22 clk
-    apb {^u_apb\.} 2 pclk
-    datapath {^(u_datapath\.(lane_block|pair|u_source_array)|u_plane_gather)} 16 clk
+    control {^(u_issue|u_cand_gen|u_history|u_datapath\.u_accumulate|u_desc_queue|u_result_queue|u_counters|u_source_ctrl)\.} 22 clk 1
+    apb {^u_apb\.} 2 pclk 2
+    datapath {^(u_datapath\.(lane_block|pair|u_source_array)|u_plane_gather)} 16 clk 1
 }
 
 # Clock tree
@@ -178,15 +181,12 @@ set clock_max_slew 60
 
 # Without a list of buffers the tree builder chooses their flavour from the placed design's setup slack
 # between registers. Release 1.3's placement got RVT, and release 1.4's SLVT with 120 to 170 ps less
-# insertion, and 5 ps more setup uncertainty at the tree step turned release 1.4's back to RVT. The
-# derivative therefore names the SLVT buffers, which on release 1.4's placement took 155 hold buffers where
-# an RVT list took 716, and about 1,000 cells fewer. The grade keeps the builder's own choice, so that
-# release 1.4's layout rebuilds unchanged.
+# insertion, and 5 ps more setup uncertainty at the tree step turned release 1.4's back to RVT. Both
+# levels therefore name the SLVT buffers, which on release 1.4's placement of the derivative took 155
+# hold buffers where an RVT list took 716, and about 1,000 cells fewer.
 set clock_buffers {}
-if {$wide_banks} {
-    foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
-        lappend clock_buffers BUF${size}_ASAP7_75t_SL
-    }
+foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+    lappend clock_buffers BUF${size}_ASAP7_75t_SL
 }
 
 # The SRAMs are clocked early enough to give their inputs this much hold at the fast corner, in ps, so
@@ -309,9 +309,12 @@ set eco_setup_moves sizeup,vt_swap,buffer
 
 # Power recovery on the routed design sizes down the cells outside the lane stages' cones on every path
 # with setup slack beyond eco_recover_margin, in ps, which keeps 10 ps above the ECO's own limit for the
-# wires that the new cells' moves bring. A share of 0 turns it off.
+# wires that the new cells' moves bring. A share of 0 turns it off. The repair aims eco_recover_guard
+# lower, since it takes back every resize when one end misses its aim (w256-3 lost all of it to one end
+# 0.005 ps short), and the resizes behind the ends under eco_recover_margin are undone afterwards.
 set eco_recover_power 100
 set eco_recover_margin 25
+set eco_recover_guard 2
 set recover_keep_pattern {^u_datapath\.(lane_block\[\d\]\.u_satd_lane\.s[2-6]_|u_accumulate\.s7_total)}
 
 # New and resized cells are legalized among locked neighbours and may move this far, in um.
