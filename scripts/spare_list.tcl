@@ -40,6 +40,7 @@ proc clock_port {net} {
 # List each spare cell with its place, and the clock of each flop
 set lines {}
 set counts {}
+set clocks {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
         continue
@@ -58,6 +59,9 @@ foreach inst [$block getInsts] {
         exit 1
     }
     lassign [$inst getLocation] x y
+    if {$clock ne "-"} {
+        dict incr clocks $clock
+    }
     lappend lines [format "%-22s %-22s %8.3f %8.3f %-3s %-5s %s" [$inst getName] $master \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $clock $cluster]
     dict incr counts $master
@@ -74,5 +78,8 @@ puts $out [join [lsort -dictionary $lines] "\n"]
 close $out
 foreach master [lsort [dict keys $counts]] {
     puts "spare_list: [dict get $counts $master] $master"
+}
+foreach clock [lsort [dict keys $clocks]] {
+    puts "spare_list: [dict get $clocks $clock] flops on $clock"
 }
 puts "spare_list: [llength $lines] spare cells in $::env(SPARE_LIST)"
