@@ -1,0 +1,82 @@
+Open points
+===========
+
+Caserta-UMVE meets every target of its specification at each signed-off release, and ``tb/pending`` lists nothing.
+The points below are its known limitations and weak margins, each with the release and, where one is recorded, the run that showed it.
+Release 1.7 lays out both levels anew, so a figure below belongs to the run or release named and may differ on release 1.7's layouts.
+The points that release 1.7 closes by design are listed at the end.
+
+Timing
+------
+
+- On release 1.4's grade, the worst setup slack, +24.1 ps, lies on the crossing bound from the APB's ENABLE register to its synchronizer in the core domain (909 ps, with no clock latency).
+  The power recovery gave up setup down to 25 ps on paths outside the lane stages, so many paths now stand near that figure (``gates-4``).
+- The grade's worst hold, +6.4 ps at FF, is at a plane write data input, whose budget counts from the mean clock arrival.
+  The flow read such ends 5 ps too high until the ECO stage read its constraints again after extraction (``runs/recover-1.rst``).
+- The grade's stage spread rose from 60.7 ps in release 1.3 to 108.3 ps in release 1.4, with the compare s11 now the latest stage after the power recovery.
+  It stays inside the 136 ps window, and no placement seed other than the flow's was tried.
+- On release 1.5's derivative, the worst setup, +23.7 ps, runs from ``plane_valid`` to a gather row's gate enable, and the worst hold, +6.5 ps at FF, from bit 0 of the row rotation at the datapath's input into ``s0_rotate[0]``.
+  Its stage spread is 115.7 ps, with the compare s11 again latest after the power recovery, where ``w256-3``'s layout without recovery read 51.6 ps.
+- On release 1.6's metal levels, STALLED's core register takes ``res_ready`` through two inverters and an XOR2 for its hold at FF (+22.7 ps on the grade, +37.0 ps on the derivative).
+  The extra load cost ``res_ready``'s path into the result queue 7.0 ps and 8.3 ps of setup, and that path is the derivative metal level's worst end at +20.7 ps.
+  On the grade, ``res_valid``'s output lost 24.8 ps to the NAND2's branch and keeps +38.3 ps (``runs/stall-1.rst``).
+
+Power, drop and decap
+---------------------
+
+- On release 1.4's grade, the static drop rose from 0.97% to 1.34% on VDD, within the block's 1.43%.
+  The worst point is one SLVT BUFx24 of the clock tree by the L's inner corner, and the drop there is local to the cell (``runs/gates-2.rst``).
+- The grade's SRAM clock saving, about 15 mW, rests on the SRAMs' typical views.
+  The power follows the workload, in which the banks were enabled in 46.5% of the cycles and the lanes were busy in 44.3%.
+- By the grade's workload power, 90 of the 121 tiles at or above the mean hold decap, 8 of control's 9 among them.
+- By the derivative's workload power (release 1.5), 83 of its 124 tiles at or above the mean hold decap.
+  13 of the others belong to the gather buffer, which the flow's power estimate does not rank as hot.
+- The decap cells have no Liberty view, so their leakage is in no power figure, and no dynamic drop is measured.
+
+Routing
+-------
+
+- The derivative's busiest gcells of the global route run along the notch edge west of the plane write pins and at bank 2's pin edge, at 118% in the tightest spot (release 1.5).
+  The congestion map counts route guides against tracks and leaves out blockages, macro obstructions and straps, so it shows where the route is crowded but not how full it is.
+- The router marks the ends of the 308 notch-edge pins against the die outline (616 markers), from its model of a rectilinear die.
+  The sign-off does not count them (``runs/notch-1.rst``).
+- On release 1.6's grade metal level, the ``apb_ready`` D net climbs to M5 in two short jogs, and its new wiring joins all four landings, which leaves a loop below each jog.
+  The routing check does not count loops.
+- The kit has no antenna rules, so only the router checked antennas.
+
+Verification
+------------
+
+- The power-only mutants of release 1.4's gates (a gate held open or shut in reset) change no output.
+  The bench catches them only through the simulation models' gating rules, which allow each count to differ by 2 for a random start.
+  The control gates of earlier releases and the winner's gate are checked by their test enable alone.
+- The gate monitor of ``make check-gates`` checks the 58 gates of release 1.4 on the RTL alone, with ``scan_en`` low.
+  A stage register moved back to the free clock would not be seen, and the older gates are checked only by the bench's counts.
+- The bench reads ``INVALID_COUNT`` exactly only at drains, so back-to-back CUs of the frames run are checked by the total of each pair and not CU by CU (``runs/metal-1.rst``).
+- An RTL assertion of the source control fires from a start of all ones before the reset has acted, which no sign-off run exercises.
+- On release 1.6, no mutant of the default draw lands in STALLED's logic.
+  The patched bench's checks were seen to fail on six broken copies of the patched RTL.
+- The sign-off's comparison with the RTL rests 76 of the grade's 34,239 compare points and 106 of the derivative's 34,195, lane registers of ``s3_horizontal``, on 20,000 random cycles rather than a proof.
+  On release 1.6's metal levels the figures are 87 of 34,245 and 103 of 34,201.
+  The project's equivalence check proved all four whole netlists, and the sign-off's equivalence with the synthesized netlist proved every register on the metal levels.
+
+Models and sign-off coverage
+----------------------------
+
+- The SRAMs have typical timing and power views only, so every figure that involves them is an estimate.
+  They have no layout, and the GDS carries them as black boxes.
+- The timing models of both modes leave out the exceptions at the ports, which the top must set itself (integration notes).
+- The sign-off's DRC deck draws 97 of the die's 484 windows at a time.
+  On release 1.4 and on the derivative of release 1.5, the default draw and a second one (``--seed 2``) passed, and the windows that neither held were not checked (``runs/gates-4.rst``, ``runs/w256-5.rst``).
+  On release 1.6's metal levels four draws passed, holding 252 of the 271 wiring points of the grade's touched nets and 325 of the derivative's 444.
+  The rest lie on the die's west and south edges, by the result pins and the APB inputs, where no draw reached (``runs/stall-2.rst``).
+- The project's outline check covers the top-cell wires of the GDS but not the metal of via cells.
+
+Closed in release 1.7
+---------------------
+
+- Release 1.6 used 17 of each metal level's 400 spare cells, both ``pclk`` spare flops among them, and release 1.7 carries STALLED in its sources and gives each APB cluster two ``pclk`` scan flops, four in all (integration notes).
+- A core register that takes ``res_valid`` alone differs from the right one by one cycle at each transfer, so the bench caught it only by chance, and the unit test of the APB registers (``make apb-unit``) now catches it.
+- A read of STALLED and CORE_RESET both set was ruled out only by their equal synchronizers, and STATUS bit 2 now reads the synchronized STALLED AND NOT the synchronized CORE_RESET.
+- The ECO stage's power recovery was kept or taken back whole (in ``w256-3`` one end 0.005 ps under its 25 ps margin undid every resize, and the derivative kept it in ``w256-4`` and in release 1.5), and it now undoes only the resizes on the paths of the ends under its margin.
+- The grade kept the tree builder's choice of buffer flavour, which the setup uncertainty at the tree step turns by a rule that was not found, and its tree is now built from a written list of SLVT buffers as the derivative's is.
