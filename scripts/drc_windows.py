@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import re
 import sys
 
 import klayout.db as db
@@ -37,6 +38,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("drc_dirs", nargs="+", help="drc folders of sign-off runs, one a draw")
     parser.add_argument("--die", type=float, required=True, help="side of the square die, um")
+    parser.add_argument("--def", dest="def_file", help="final DEF, to tell the windows over macros apart")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the macros")
     args = parser.parse_args()
     pitch = args.die / SIDE
     half = SIDE // 2
@@ -55,7 +58,8 @@ def main():
             drawn.add(window)
         for window in drawn:
             counts[window] = counts.get(window, 0) + 1
-        print(f"drc_windows: {folder}, {len(files)} windows")
+        held = sum(1 for x, y in counts if x < half or y < half)
+        print(f"drc_windows: {folder}, {len(files)} windows, {held} inside the L held so far")
 
     # Map the L, the notch being the north-east quarter
     inside = [(x, y) for x in range(SIDE) for y in range(SIDE) if x < half or y < half]
@@ -73,6 +77,53 @@ def main():
     if never:
         names = ", ".join(f"({x},{y})" for x, y in sorted(never))
         print(f"drc_windows: never drawn, as (column, row) from the south-west: {names}")
+
+    # Split the windows never drawn by the share of each that the macros cover
+    if args.def_file:
+        macros = macro_boxes(args.def_file, args.lef)
+        over = [window for window in never if macro_share(window, pitch, macros) >= 0.5]
+        other = [window for window in never if window not in over]
+        print(f"drc_windows: {len(macros)} macros; {len(over)} of the windows never drawn are at least half over a macro")
+        if other:
+            names = ", ".join(f"({x},{y}) {100 * macro_share((x, y), pitch, macros):.0f}%" for x, y in sorted(other))
+            print(f"drc_windows: {len(other)} others, with the share over macros: {names}")
+
+
+def macro_boxes(def_file, lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for name, x, y, orient in re.findall(r"^\s+- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if name not in sizes:
+            continue
+        width, height = sizes[name]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        boxes.append((left, bottom, left + width, bottom + height))
+    if not boxes:
+        sys.exit(f"drc_windows: FAIL, no macro of {', '.join(sorted(sizes)) or 'the LEF files'} in {def_file}")
+    return boxes
+
+
+def macro_share(window, pitch, boxes):
+    x0, y0 = window[0] * pitch, window[1] * pitch
+    covered = 0.0
+    for left, bottom, right, top in boxes:
+        width = min(right, x0 + pitch) - max(left, x0)
+        height = min(top, y0 + pitch) - max(bottom, y0)
+        if width > 0 and height > 0:
+            covered += width * height
+    return covered / (pitch * pitch)
 
 
 if __name__ == "__main__":
