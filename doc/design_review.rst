@@ -251,6 +251,7 @@ STALLED in metal
 
 The plan of release 1.6, which adds STALLED to both levels of release 1.5 in the metal layers alone, was reviewed.
 Each row is covered on both metal levels by a check or bench run of the whole sign-offs of runs ``stall-1`` (``runs/stall-1.rst``) and ``stall-2``, release 1.6's closing run.
+The metal levels are built from commit 551d1f9, which holds their configurations and the scripts of the change.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +270,7 @@ Each row is covered on both metal levels by a check or bench run of the whole si
    * - S2, order of the synchronizer
      - A synchronizer's first stage may feed only the next stage. A first stage that ended a scan chain would also drive ``scan_out`` and fail the crossing check.
      - note
-     - A ``pclk`` spare flop that ends chain 15 becomes the second stage, and the spare picker checks it. On neither level does either flop end a chain.
+     - A ``pclk`` spare flop that ends chain 15 becomes the second stage, and the spare picker checked it. On neither level did either flop end a chain.
      - The crossing check of both metal levels
    * - S3, bench runs
      - The bench already has twelve runs, the sign-off's maximum, so STALLED cannot have a run of its own.
@@ -279,5 +280,46 @@ Each row is covered on both metal levels by a check or bench run of the whole si
    * - S4, frozen layers
      - An except list in the frozen check is not needed, since release 1.2 passed ``base_layers`` with none.
      - note
-     - The ``[frozen]`` table of each metal level's configuration has no except list.
+     - The ``[frozen]`` table of each metal level's configuration had no except list.
      - The frozen check, and the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, on both metal levels
+
+Base layers of release 1.7
+--------------------------
+
+The plan of release 1.7, which folds STALLED into the sources of both levels and lays them out on new base layers, was reviewed once.
+Each row is covered at both levels by CI or by a check of run ``base-1`` (``runs/base-1.rst``) or ``base-2`` (``runs/base-2.rst``), release 1.7's closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1, power goals
+     - The goals of 85.9 and 79.5 mW were release 1.6's guards for a change that moved no cell, 0.07 and 0.058 mW over its released figures of ``stall-2``. The derivative's power recovery alone is worth about 0.20 mW (``w256-3`` read 79.645 mW without it), so a new synthesis and placement, or an undo of a third of the recovery, misses the goal by tens of microwatts.
+     - medium
+     - The goals are 86.2 and 79.8 mW, release 1.6's figures plus about 2% of the cells' own share, the spread seen between layouts of one RTL, and each configuration gives that reason. Release 1.7's figures are reported against release 1.6's 85.83 and 79.44 mW.
+     - The power goal of each level's sign-off (``base-2``: 85.844 and 79.645 mW)
+   * - B2, CORE_RESET and STALLED both set
+     - The core reset's flag and STALLED's register change at one ``clk`` edge but pass separate synchronizers. A ``pclk`` edge between their arrivals, or a metastable first stage, gives a read of 0x5 with CORE_RESET and STALLED both set, which Caserta-UMVE interface, APB registers, rules out. Simulation without delays cannot show it.
+     - medium
+     - ``STATUS`` bit 2 reads ``stalled_seen`` AND NOT ``core_reset_seen``.
+     - The unit test of the APB registers with both synchronized levels forced high (``make apb-unit``); the locked bench's check that both are never set; equivalence
+   * - B3, scripts of the change in metal
+     - ``eco/rewire.tcl`` builds STALLED itself and stops unless exactly two ``pclk`` spare flops are free, so on a layout with four it fails, and with two it would add STALLED twice. ``eco/finish.tcl`` reads the constraints before extraction, the order that read port hold up to 5.5 ps high (``runs/recover-1.rst``). With no metal level configured, nothing runs them.
+     - low
+     - ``eco/`` and ``Makefile.eco`` leave the tree. The next change in metal starts from release 1.6's scripts at their commit, 551d1f9.
+     - The tree at release 1.7, with no ``eco/``, no ``Makefile.eco`` and no metal configuration
+   * - B4, revision ties
+     - The placement step moved each revision bit's high tie beside its low tie, on the assumption that the low tie drives the bit. With bit 1 driven by its high tie in the folded RTL, the driving tie would sit about 150 um from its load, as bit 0's did in release 1.5 (``runs/stall-1.rst``).
+     - low
+     - The step moves each pair's unconnected tie, found by its open output, beside the driving one, and prints each pair's distance to its load.
+     - The placement step's tie report in ``base-1`` and ``base-2``
+   * - B5, lock check and the bench
+     - The locked bench becomes release 1.6's patched bench, so ``--only lock`` at 17d09b0, 224f7a2 and 551d1f9 fails on the bench too, and the README's lock lines go stale. A landing with the bench fold but not the RTL fold, or the reverse, fails CI.
+     - low
+     - RTL and bench are folded in one commit, 80cb639. The lock check is run again at the three commits, and the README gives what each names.
+     - CI's lock check and bench. In ``base-1``, ``signoff run signoff/umve_1100.toml --only lock`` at 17d09b0 named ``signoff/umve_w256.limits.toml`` and ``tb/umve_tb.sv``, at 224f7a2 both configurations named ``tb/umve_tb.sv`` alone, and at 551d1f9 all four configurations named ``tb/umve_tb.sv`` alone

@@ -8,6 +8,7 @@ Release 1.4 adds clock gates to release 1.3 and is cycle for cycle the same at i
 Every figure below comes from release 1.4's closing run ``gates-4`` (``runs/gates-4.rst``) unless another run is named.
 Release 1.5 keeps that layout byte for byte and adds the derivative ``umve_w256`` with four wide plane banks, which the last section but one describes.
 Release 1.6 adds the STALLED bit of ``STATUS`` to both levels as a change in the metal layers alone, which the section on spare cells describes.
+Release 1.7 carries STALLED in the RTL of both levels and lays them out on new base layers, with the ports, pins, outline and macro places of release 1.5, and the section on power gives its figures.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -20,6 +21,8 @@ Signal pins are 200 nm long, end flush on their edge, and alternate between two 
 The supply pins ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 16.2 um.
 
 The table below gives each group of pins with its edge, layers and span, measured along the edge from the die's south-west corner (x for level edges, y for upright ones).
+It was generated from the final layout of ``gates-4`` and holds for every level since release 1.5.
+In release 1.7 the PINS section of both levels' final DEFs is byte for byte that of release 1.6 (``runs/base-2.rst``), so your top keeps the pins of release 1.5 unchanged.
 
 .. include:: pin_table.rst
 
@@ -41,6 +44,8 @@ Clock      Corner            Shortest path, ps    Longest path, ps
 
 The shortest ``clk`` paths end at the SRAMs, whose clock gates are fed early for the SRAMs' hold.
 The tree of release 1.4 is built of SLVT buffers, where release 1.3's was RVT, and its longest path at SS is 120 to 170 ps shorter.
+In release 1.7 both levels build their trees from the same written list of SLVT buffers.
+The table is release 1.4's, and the timing models of release 1.7 carry the clock paths of its own trees, so take your insertion figures from them.
 Leave at least 8 ps of hold uncertainty on both clocks at the top, as the block does, because the models' checks leave the uncertainty to you.
 The block's own worst hold slack is +6.4 ps at FF and +27.0 ps at SS, and its worst setup slack +24.1 ps at SS.
 
@@ -129,48 +134,72 @@ Test
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 13 hold 724 flops, chain 14 holds 715, all on ``clk``, and chain 15 holds 149 on ``pclk``, 11,000 in all with the 40 spare flops.
 Shift with ``scan_mode`` and ``scan_en`` high and both clocks at up to 100 MHz, and hold ``rst_n`` and ``preset_n`` steady.
 The chains invert, because the scan flops have an inverted output only, so a pattern comes out of a chain of odd length inverted.
-Chain 15 ends before the APB domain's synchronizer first stages.
+No chain ends on a synchronizer's first stage, and from release 1.7 none ends on a spare flop either.
+Release 1.7 adds STALLED's three flops and two ``pclk`` spare flops to each level, so the chain lengths above are release 1.4's, and its chain 15 ends on a synchronizer's second stage at both levels.
 The clock gates open while ``scan_en`` is high.
 
 Spare cells and the metal revision
 ----------------------------------
 
-A fix in the metal layers alone can use the block's spare cells, 400 in all, about 1% of its cells, which ``make views`` lists in ``spares.txt`` with their places and clocks.
-They stand in 40 clusters of ten: a low tie cell that ties every spare input, two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (a 2:1 mux with one of the inverters), an ``XOR2x1`` and an ``SDFHx1`` scan flop.
-The outputs are open, and the gates and ties carry a don't-touch mark through the flow.
+A fix in the metal layers alone can use the block's spare cells, 400 on each level, about 1% of its cells.
+They stand in 40 clusters of ten, each with a low tie cell that ties every spare input, and their outputs are open.
+The gates and ties carry a don't-touch mark through the flow.
 
-======================================================================  ========  ============
-Cells near the clusters                                                 Clusters  Flop clock
-======================================================================  ========  ============
-issue, candidate generator, history list, winner select, queues,        22        ``clk``
-counters, source control (west edge of the south-west quadrant)
-APB registers (south edge)                                              2         ``pclk``
-lanes, column alignment, source array, gather buffer                    16        ``clk``
-======================================================================  ========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 35 15
 
+   * - Cells near the clusters
+     - Clusters
+     - Cells of a cluster besides the tie
+     - Spare flops
+   * - issue, candidate generator, history list, winner select, queues, counters, source control (west edge of the south-west quadrant)
+     - 22
+     - two ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``, one ``SDFHx1``
+     - 22 on ``clk``
+   * - APB registers (south edge), clusters ``spare_22`` and ``spare_23``
+     - 2
+     - the same without the ``AOI22x1``, and two ``SDFHx1``
+     - 4 on ``pclk``
+   * - lanes, column alignment, source array, gather buffer
+     - 16
+     - as near the control logic
+     - 16 on ``clk``
+
+Each level therefore has 38 spare flops on ``clk`` and 4 on ``pclk``, enough for a two-flop synchronizer and one register behind it in the APB domain.
+The ``AO22x1`` makes a 2:1 mux with one of the inverters.
 Each group's clusters sit at the centres of its cells, so they are densest along the west edge, where the control logic lies.
-The spare flops are in the scan chains, so a fix that uses one as a register keeps it testable; take its output from ``QN`` and leave its scan connections as they are.
+The spare flops are in the scan chains on the ungated branch of their clock's tree, so a fix that uses one as a register keeps it testable.
+Take its output from ``QN`` and leave its scan connections as they are.
+No spare flop ends a scan chain, so any of them can become a synchronizer's first stage.
 To use a spare input, cut it from the cluster's tie net and connect it to the new net.
 
+``make views`` lists every spare cell in ``spares.txt`` beside the other views, ``build/flow/final/views/`` for the grade and ``build/w256/flow/final/views/`` for the derivative.
+Each line gives the instance, its cell, its place in um, its orientation, its clock (``-`` for a gate or tie) and its cluster.
+The ``pclk`` flops are ``spare_22_8_sdfh``, ``spare_22_9_sdfh``, ``spare_23_8_sdfh`` and ``spare_23_9_sdfh``, and ``grep pclk spares.txt`` lists them with their places.
+The log of ``make views`` counts the spare flops on each clock, 38 on ``clk`` and 4 on ``pclk`` at both levels.
+
 ``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1 and 0x0000_0101 in the 1.0 GHz block of release 1.2, in the 1.1 GHz grade of releases 1.3 and 1.4 and in both levels of release 1.5.
-The two metal levels of release 1.6 read 0x0000_0102.
+The two metal levels of release 1.6 and both levels of release 1.7 read 0x0000_0102.
 The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
 Tell blocks that read the same value apart by the name of the hand-off, never by ``REVISION``.
+Release 1.6's metal levels lack the CORE_RESET term in STALLED that release 1.7 has, and the interface description, APB registers, gives the one read of ``STATUS`` in which they differ.
 Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low`` or ``u_apb.u_revision.u_bitN_high``, and the unconnected tie of each pair stands beside the driving one.
-Release 1.2 moved bit 0 to its high tie, and release 1.6 moves bit 0 back to its low tie and bit 1 to its high tie.
+Release 1.2 moved bit 0 to its high tie, and release 1.6 moved bit 0 back to its low tie and bit 1 to its high tie, which release 1.7 wires in its RTL.
 A metal fix sets its new revision by moving each changed bit's net from one tie's output to the other's.
 
 Release 1.2 used two spare cells of its own layout for its change in metal.
 Both levels of release 1.5 carry that change in their RTL, so all 400 spare cells of each are free.
 
-Release 1.6 uses 17 spare cells on each metal level, and 383 stay free.
-The core register of STALLED is the spare flop of the control cluster nearest the ``res_`` pins (cluster 00 on ``umve_1100_metal``, cluster 02 on ``umve_w256_metal``), with both of its inverters, its XOR2, its NOR2 and its NAND2.
-The synchronizer takes both ``pclk`` spare flops, and the read term nine of the 16 gates of the two APB clusters.
-No ``pclk`` spare flop is left on either metal level, so a later fix that needs a register on ``pclk`` has none.
-The ``spares.txt`` of each metal level's views marks every used cell, and Caserta-UMVE specification, STALLED in metal, gives the logic and the cells.
-Each metal level keeps every cell, place, pin and clock-tree wire of its parent level, and ``make views`` writes its views into ``build/flow/metal/final/views/`` or ``build/w256/flow/metal/final/views/``, with the same file names as the parent's.
+Release 1.6 used 17 spare cells on each metal level, and 383 stay free there.
+On them, the core register of STALLED is the spare flop of the control cluster nearest the ``res_`` pins (cluster 00 on ``umve_1100_metal``, cluster 02 on ``umve_w256_metal``), with both of its inverters, its XOR2, its NOR2 and its NAND2.
+The synchronizer takes both ``pclk`` spare flops of that layout, and the read term nine of the 16 gates of the two APB clusters, so no ``pclk`` spare flop is left on either metal level.
+The ``spares.txt`` of each metal level's views marks every used cell, and run ``stall-1`` gives the logic and the cells (``runs/stall-1.rst``).
+The metal levels are built from commit 551d1f9, where each keeps every cell, place, pin and clock-tree wire of its parent level and ``make views`` writes its views into ``build/flow/metal/final/views/`` or ``build/w256/flow/metal/final/views/``.
 The grade's metal level draws 85.83 mW on the workload and the derivative's 79.44 mW, as their parents do, with a worst setup of +24.0 ps and +20.7 ps at SS, a worst hold of +6.4 ps and +6.5 ps at FF and a static drop of 1.34% and 0.72% (run ``stall-1``, ``runs/stall-1.rst``).
-The derivative's worst setup is now ``res_ready`` into the result queue's entry gate, which lost 3 ps to the load of the first delay inverter.
+On the derivative's metal level the worst setup is ``res_ready`` into the result queue's entry gate, which lost 3 ps to the load of the first delay inverter.
+
+Release 1.7 carries STALLED in the RTL of both levels and lays them out anew, so all 400 spare cells of each are free again, with four ``pclk`` flops in place of two.
 
 Power
 -----
@@ -196,11 +225,42 @@ The worst point of release 1.4 lies at a BUFx24 of the clock tree by the L's inn
 The block's drop was measured with each plane bank at 6.6 mW and the source buffer at 3.3 mW, scaled with the clock from the specification's 6 mW and 3 mW, and the block fed over its M9 pins.
 The M9 straps and supply pins are those of release 1.2, so your grid joins the grade as it joins release 1.2.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7's figures come from run ``base-2`` (``runs/base-2.rst``), in which both levels gave SIGNOFF PASS at 0.909 ns and every project check passed.
+Each level stands beside its release 1.6 metal level from run ``stall-2`` (``runs/stall-2.rst``):
+
+=====================================  ================  ================  ================  ================
+Figure                                 ``umve_1100``     1.6, grade        ``umve_w256``     1.6, derivative
+=====================================  ================  ================  ================  ================
+Power on the sustained workload, TT    85.844 mW         85.831 mW         79.645 mW         79.443 mW
+Worst setup slack at SS                +25.07 ps         +23.97 ps         +19.82 ps         +20.73 ps
+Worst hold slack at FF                 +6.81 ps          +6.39 ps          +7.97 ps          +6.54 ps
+Static drop, share of the supply       0.80%             1.34%             0.82%             0.72%
+=====================================  ================  ================  ================  ================
+
+In ``base-2`` the grade has 42,859 placed cells, 17.9% of them SLVT, and its stages spread over 80.2 ps, from s2 to s11.
+The derivative has 42,947 placed cells.
+
+Each level's sign-off holds its power to a goal of 86.2 mW (grade) or 79.8 mW (derivative).
+A new layout of one RTL moves the cells' own power by up to about 2%, so each goal is release 1.6's figure plus 2% of the power outside the SRAMs:
+
+::
+
+    grade       85.83 + 0.02 x (85.83 - 69.1) = 86.16, so 86.2 mW
+    derivative  79.44 + 0.02 x (79.44 - 63.0) = 79.77, so 79.8 mW
+
+The SRAM shares, 69.1 mW and 63.0 mW, come from ``gates-4`` and ``w256-4``.
+The setup and hold goals stay at release 1.3's +11.3 ps at SS and +3.9 ps at FF, and the drop stays within the block's 1.43%.
+Both levels draw within 0.21 mW of release 1.6.
+The derivative's worst setup is 0.91 ps lower and its drop 0.10 points of the supply higher, and the grade is ahead of release 1.6 in every figure but power.
+
 The wide-bank derivative
 ------------------------
 
 ``umve_w256`` is a derivative of release 1.4 whose plane memory is four ``fakeram7_256x256`` macros in place of eight ``fakeram_256x128``.
-It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads the same in both (0x0000_0101, and 0x0000_0102 on their metal levels), so tell them apart by the name of the hand-off.
+It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads the same in both (0x0000_0101 in release 1.5, 0x0000_0102 on the metal levels of release 1.6 and in release 1.7), so tell them apart by the name of the hand-off.
 The only change at your top is the memory list: the derivative's hand-off holds four wide plane banks and the source buffer, five macros, where the grade holds nine.
 ``make views`` writes its views into ``build/w256/flow/final/views/`` beside the grade's, with the same file names.
 Every figure below comes from its run ``w256-4`` (``runs/w256-4.rst``), and those that rest on the SRAMs' views are estimates.

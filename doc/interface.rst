@@ -195,7 +195,7 @@ Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 Offset   Register           Access  Domain    Fields
 =======  =================  ======  ========  =============================================================
 0x00     ``CTRL``           RW      APB       bit 0 ENABLE, reset 1: the engine may start CUs
-0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine; bit 2 STALLED: a result waits at the result port (release 1.6)
+0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine; bit 2 STALLED: a result waits at the result port (release 1.6's metal levels and release 1.7)
 0x08     ``ERROR``          RW1C    APB       bit 0 PLANE_FRAME, bit 1 SOURCE_FRAME, bit 2 COUNT_PASSED; write 1 to clear
 0x0C     ``CU_COUNT``       RO      core      results transferred since the core reset
 0x10     ``INVALID_COUNT``  RO      core      candidates outside the window; see below for each metal revision
@@ -218,13 +218,18 @@ Release and level                                          ``REVISION``     Meta
 1.3 and 1.4, the 1.1 GHz speed grade                       0x0000_0101      1
 1.5, ``umve_1100`` and ``umve_w256``                       0x0000_0101      1
 1.6, ``umve_1100_metal`` and ``umve_w256_metal``           0x0000_0102      2
+1.7, ``umve_1100`` and ``umve_w256``                       0x0000_0102      2
 =========================================================  ===============  ===============
 
 The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
-Release 1.6 moves bit 0 of the metal revision back to its low tie and bit 1 to its high tie.
+Release 1.6 moves bit 0 of the metal revision back to its low tie and bit 1 to its high tie, and release 1.7 wires the ties that way in its sources.
 Blocks that read the same value are told apart by the name of their hand-off and by the chip's own identification, never by ``REVISION``.
 Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
 ``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
+
+Release 1.6's metal levels and release 1.7 both read 0x0000_0102, since both carry STALLED and the ``INVALID_COUNT`` rule of metal revision 2, but they differ at one read.
+Release 1.6 lacks the CORE_RESET term in STALLED (see below), so a read of ``STATUS`` at the start of a core reset can return 0x5, with CORE_RESET and STALLED both set, and release 1.7 never returns it.
+If your firmware must rule that read out, tell the releases apart by the hand-off name, ``umve_1100_metal`` and ``umve_w256_metal`` for release 1.6 against ``umve_1100`` and ``umve_w256`` for release 1.7.
 
 ``INVALID_COUNT`` counts the candidates that could not be costed, as the encoder's software reads it to judge whether the search window fits the motion:
 
@@ -232,7 +237,7 @@ Each bit of the metal revision comes from its own pair of tie cells, one high an
 - Metal revision 1 (release 1.2) counts only the candidates that fell outside the window in a correctly framed CU. The candidates of a misframed CU are not counted, since ``ERROR`` already reports the framing fault.
   Whether a candidate is counted follows the framing of the candidate's own CU, also where a misframed CU directly follows a framed one or precedes it.
   The result, its cost and index, the error flags and the other counters are the same in both revisions.
-- Metal revision 2 (release 1.6) counts as metal revision 1.
+- Metal revision 2 (releases 1.6 and 1.7) counts as metal revision 1.
 
 Software that reads ``INVALID_COUNT`` should read ``REVISION`` first to know which rule applies.
 
@@ -251,7 +256,9 @@ Releases before 1.6 read bit 2 as 0, so read ``REVISION`` first to know whether 
 A write to ``STATUS`` is ignored, and a read returns STALLED in its own access only, with ``apb_rdata`` low again after the access.
 
 During a core reset alone, the core-side register holds 0, as ``res_valid`` is low then too.
-The register and the flag behind CORE_RESET are taken at the same ``clk`` edge and pass through equal two-flop synchronizers, so a read that returns CORE_RESET = 1 returns STALLED = 0.
+A read that returns CORE_RESET = 1 returns STALLED = 0.
+In release 1.7 this holds by construction, because bit 2 reads the synchronized STALLED AND NOT the synchronized CORE_RESET.
+The register and the flag behind CORE_RESET change at the same ``clk`` edge but pass separate synchronizers, and on release 1.6's metal levels, which lack that term, a ``pclk`` edge between their arrivals or a metastable first stage can break the rule.
 At the start of a core reset, STALLED may still read 1 for up to three ``pclk`` cycles, just as CORE_RESET may still read 0.
 In the first ``pclk`` cycle after a core reset of three ``pclk`` cycles or more ends, STALLED reads 0, because no result can wait yet.
 After a shorter core reset a 1 from before it may still be in the synchronizer, and STALLED reads 0 at most three ``pclk`` cycles after the reset ends.

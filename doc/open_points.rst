@@ -9,6 +9,10 @@ The points that release 1.7 closes by design are listed at the end.
 Timing
 ------
 
+- On release 1.7, the grade's worst setup, +25.1 ps at SS, runs from ``dec_valid`` to ``u_desc_queue.applied_count[7]``, and its worst hold, +6.8 ps at FF, from ``cu_data[0]`` into a descriptor slot's flags.
+  The derivative's worst setup, +19.8 ps, 0.9 ps under its release 1.6 metal level, runs from ``cu_data[11]`` to ``u_desc_queue.read_pending``, and its worst hold, +8.0 ps, from ``plane_data[231]`` into the gather row (``runs/base-1.rst``).
+- The ECO's power recovery on release 1.7 runs 2 ps under its 25 ps margin and undoes the resizes behind the ends left under 25 ps.
+  The 2 ps rest on release 1.5's derivative, whose final layout had one setup end between 23 and 28 ps, and a layout with many ends just over 23 ps would see more of its recovery undone.
 - On release 1.4's grade, the worst setup slack, +24.1 ps, lies on the crossing bound from the APB's ENABLE register to its synchronizer in the core domain (909 ps, with no clock latency).
   The power recovery gave up setup down to 25 ps on paths outside the lane stages, so many paths now stand near that figure (``gates-4``).
 - The grade's worst hold, +6.4 ps at FF, is at a plane write data input, whose budget counts from the mean clock arrival.
@@ -57,8 +61,12 @@ Verification
 - On release 1.6, no mutant of the default draw lands in STALLED's logic.
   The patched bench's checks were seen to fail on six broken copies of the patched RTL.
 - The sign-off's comparison with the RTL rests 76 of the grade's 34,239 compare points and 106 of the derivative's 34,195, lane registers of ``s3_horizontal``, on 20,000 random cycles rather than a proof.
-  On release 1.6's metal levels the figures are 87 of 34,245 and 103 of 34,201.
+  On release 1.6's metal levels the figures are 87 of 34,245 and 103 of 34,201, and on release 1.7 97 of 34,247 and 105 of 34,203 (``runs/base-1.rst``).
   The project's equivalence check proved all four whole netlists, and the sign-off's equivalence with the synthesized netlist proved every register on the metal levels.
+
+- Release 1.7's unit test of the APB registers catches a core register of STALLED that is not cleared in the core reset only through its own check of ``stalled_seen``, because the CORE_RESET term hides that register at the ports.
+  Its check that CORE_RESET and STALLED are never read together holds in RTL simulation, where no metastability is modelled, and the AND NOT gate is what rules the read out in silicon.
+- Release 1.6's metal levels and release 1.7 both read ``REVISION`` 0x0000_0102, though only release 1.7 has the CORE_RESET term on STATUS bit 2, so firmware tells them apart by the hand-off name (interface description, APB registers).
 
 Models and sign-off coverage
 ----------------------------

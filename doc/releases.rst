@@ -28,8 +28,8 @@ The ECO stage's power recovery undoes only the resizes on the paths of the ends 
 The locked bench is release 1.6's patched bench, which puts STALLED's cases into its twelve runs and reads ``REVISION`` 0x0000_0102.
 A unit test of the APB registers, ``tests/apb_unit_tb.sv`` (``make apb-unit``), runs in CI.
 
-Release 1.7's figures come from run ``base-1`` (``runs/base-1.rst``), both levels laid out from the sources at 8 threads.
-Each level gave SIGNOFF PASS at 0.909 ns with every goal met, and every project check passed on both final layouts.
+Release 1.7 is built from commit 1c508fb, and its closing run ``base-2`` (``runs/base-2.rst``), ``make signoff`` from a clean checkout with an empty build folder, gave SIGNOFF PASS at both levels at 0.909 ns with every goal met and every project check passing.
+Its final DEFs are byte for byte those of the development run ``base-1`` (``runs/base-1.rst``).
 
 ===============================  ==================  ================  ================
 Figure                           Goal                ``umve_1100``     ``umve_w256``

@@ -238,6 +238,29 @@ The power recovery after routing sizes down cells outside the lane stages' cones
 Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, stayed among the earliest stages from its rate add until release 1.3, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
 With the lane stages repaired apart, three trials at 1.0 GHz spread them over 79.0 to 116.2 ps on the flow's own wires, release 1.3's two layouts over 65.4 and 60.7 ps on the sign-off's, and release 1.4's gates-2 and gates-4 over 78.6 and 108.3 ps.
+Release 1.7's grade, with its tree from the SLVT list, spreads its stages over 80.2 ps, from s2 to s11 (``runs/base-2.rst``).
+
+Power recovery after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage sizes down cells on every path with more than 25 ps of setup slack, and keeps the cells of the lane stages' cones and of the lane sum out of it.
+The router's repair takes back every resize when a single end misses the margin that it was given, and in ``w256-3`` one end 0.005 ps short of 25 ps cost the whole recovery (``runs/w256-3.rst``).
+The repair is therefore run with a margin 2 ps lower, 23 ps.
+The flow then puts back the old cell of each resize on the worst path of every end left under 25 ps, and on that end's whole fan-in cone where the path alone is not enough.
+In run ``base-1`` (``runs/base-1.rst``) no end stayed under the margin:
+
+=============  =============  ================  ===============  ===============
+Level          Cells resized  Ends under 25 ps  Undone on paths  Undone in cones
+=============  =============  ================  ===============  ===============
+``umve_1100``  2,265          8                 25               none
+``umve_w256``  2,552          14                50               71, of one end
+=============  =============  ================  ===============  ===============
+
+Setup repair in the ECO aims at its limit plus its margin, 14.3 + 5 = 19.3 ps, and hold repair keeps setup at that same aim.
+In run ``base-1``, hold repair with no setup margin sized a buffer on the fan-out of ``cu_data[11]``, which drives other loads as well, into a delay cell.
+It left the derivative's worst setup end at 6.4 ps after the ECO's first round and 10.1 ps after its second, and with the aim kept the first round left 17.0 ps.
+The final timing report reads the constraints again after extraction, as the ECO does.
+Read only before extraction, they gave that input's setup 13.7 ps below the ECO's figure in the same run.
 
 Throughput
 ~~~~~~~~~~
@@ -270,10 +293,61 @@ Each reset is synchronized by two flops in its own domain and used synchronously
 In ``scan_mode`` the synchronizer is bypassed by the reset port.
 Every clock-gate wrapper enables its gate while its domain's reset is asserted, so the reset reaches every register.
 
-Static control and status bits (ENABLE, IDLE, CORE_RESET, and STALLED on the metal levels of release 1.6) cross through two-flop synchronizers.
+Static control and status bits (ENABLE, IDLE, CORE_RESET and STALLED) cross through two-flop synchronizers.
 Events (the error flags) cross as a four-phase request and acknowledge whose reset value is idle on both sides, so a reset of either domain alone never creates an event.
 A toggle is not used, because a reset of its source alone would look like an event.
 Counters cross as a snapshot under such a handshake.
+
+STALLED
+~~~~~~~
+
+STALLED, bit 2 of ``STATUS``, is set while a result waits at the result port, as specified in Caserta-UMVE interface, APB registers.
+Release 1.6 added it to both levels of release 1.5 in the metal layers alone, from spare cells and without the CORE_RESET term below (``runs/stall-1.rst``), and its metal levels are rebuilt from their own commit, 551d1f9.
+Release 1.7 carries STALLED in the sources of both levels:
+
+==========================  =========  ==========================================================================
+Element                     Clock      Function
+==========================  =========  ==========================================================================
+``u_apb.stalled_held``      ``clk``    takes ``res_valid && !res_ready`` at each edge, cleared in the core reset
+``u_apb.u_stalled_sync``    ``pclk``   two-flop ``umve_sync`` without reset, whose output is ``stalled_seen``
+``STATUS`` bit 2            ``pclk``   ``stalled_seen && !core_reset_seen``
+==========================  =========  ==========================================================================
+
+The register is cleared by the core reset itself and does not rely on ``res_valid`` falling in the reset.
+The synchronizer is kept out of the APB reset, as the core reset's is, because ``apb_rdata`` is low during an APB reset anyway and the first read after it should already return the current level.
+In the sign-off configuration of both levels, the ``[[crossing]]`` entry of scheme ``synchroniser`` names ``u_apb.stalled_held`` beside ``u_apb.idle_held``.
+
+CORE_RESET's flag and ``stalled_held`` change at the same ``clk`` edge when a core reset starts, but they pass separate synchronizers.
+A ``pclk`` edge that falls between their arrivals, or a first stage that goes metastable and settles the other way, can leave ``stalled_seen`` high for a cycle after ``core_reset_seen`` has risen.
+A read would then return CORE_RESET and STALLED both set (0x5), which the interface rules out, so bit 2 is gated with not ``core_reset_seen``.
+Simulation without delays cannot show this window, because there both synchronizers take the change at the same ``pclk`` edge.
+
+A read returns ``stalled_held`` as the synchronizer's first stage took it two ``pclk`` edges before the end of the read's setup phase.
+With one cycle more for a first stage that misses a change, STALLED lags the port by up to three ``pclk`` cycles, as IDLE does.
+The three flops are scan flops like every other.
+The core register sits in a ``clk`` chain and both synchronizer stages in chain 15.
+
+The locked testbench puts STALLED's cases into its twelve runs (``reset_core``, ``reset_apb``, ``backpressure`` and ``apb``) and fails any ``STATUS`` read with CORE_RESET and STALLED both set.
+The unit test of the APB registers (``make apb-unit``) drives ``res_valid``, ``res_ready`` and both resets directly.
+It checks every ``STATUS`` read against the held core-side levels with up to three ``pclk`` cycles of lag, and forces both synchronized levels high to see bit 2 low.
+``make apb-unit-broken`` runs it on eight broken copies of the APB registers, each of which it must fail, and CI runs both:
+
+=====================  ==========================================================================
+Copy                   Fault
+=====================  ==========================================================================
+``valid_alone``        the core register takes ``res_valid`` alone
+``valid_and_ready``    the core register takes ``res_valid && res_ready``
+``kept_in_reset``      the core register is not cleared in the core reset
+``no_reset_gate``      bit 2 reads ``stalled_seen`` without the CORE_RESET term
+``no_synchronizer``    bit 2 reads the core register directly
+``one_flop``           bit 2 reads the synchronizer's first stage
+``sync_in_apb_reset``  the synchronizer is cleared in the APB reset
+``rdata_held``         ``apb_rdata`` holds its value after the access
+=====================  ==========================================================================
+
+Two gaps remain.
+A core register that is not cleared in the reset is hidden at the ports by the CORE_RESET term, so only the unit test's own check of ``stalled_seen`` catches it.
+The check that the two bits are never set together holds in RTL simulation only, where no metastability is modelled.
 
 Clock gating
 ------------
@@ -303,8 +377,9 @@ The clock tree step places each gate at its macro's clock pin, with a BUFx16f af
 
 The tree builder, given no list of buffers, chooses their threshold voltage from the placed design's setup slack between registers.
 Release 1.3's tree came out RVT and release 1.4's SLVT, 120 to 170 ps shorter, and 5 ps more setup uncertainty at the tree step turned release 1.4's placement back to RVT.
-The derivative's tree therefore takes a written list, the twelve SLVT buffers that release 1.4's tree used, which on release 1.4's placement needed 155 hold buffers against 716 with an RVT list.
-The grade keeps the builder's own choice, so that release 1.4 rebuilds unchanged.
+Both levels therefore build their trees from a written list, the twelve SLVT buffers from BUFx2 to BUFx24, the flavour that release 1.4's tree took, so that no tree takes its flavour from the placed setup slack.
+On release 1.4's placement that list needed 155 hold buffers against 716 with an RVT list.
+Up to release 1.6 the grade kept the builder's own choice, and those releases are rebuilt from their own commits.
 
 Stage gates
 ~~~~~~~~~~~
@@ -367,78 +442,57 @@ Metal changes
 -------------
 
 Release 1.1 prepares the block for fixes made in the metal layers alone, since the base masks are the costly ones.
-The ``REVISION`` register gives software the base revision (1) and the metal revision (0), as the interface description specifies.
-Each of the eight metal revision bits is driven by a low tie cell with an unconnected high tie cell beside it, so that a fix sets a bit by moving one connection.
-All sixteen tie cells are instantiated in ``umve_revision`` and kept through synthesis and every repair, and the flow moves each high tie beside its low one after placement.
+The ``REVISION`` register gives software the base revision (1) and the metal revision (0 in release 1.1), as the interface description specifies.
+Each of the eight metal revision bits has a low and a high tie cell side by side.
+The bit is wired to one of the pair and the other is left open, so that a fix sets a bit by moving one connection.
+All sixteen tie cells are instantiated in ``umve_revision`` and kept through synthesis and every repair.
+
+After placement the flow moves each bit's open tie, the one whose output has no load, beside the tie that drives the bit.
+It then prints each pair's gap and the distance from the driving tie to its farthest load.
+In run ``base-1`` (``runs/base-1.rst``) the pairs stood as follows:
+
+=============  =================  ==========================================
+Level          Gap between ties   Driving tie to its farthest load
+=============  =================  ==========================================
+``umve_1100``  0.16 to 0.54 um    0.16 to 0.65 um
+``umve_w256``  0.16 to 0.43 um    0.27 to 0.97 um
+=============  =================  ==========================================
 
 Spare cells are added after global placement, 400 in all, about 1% of the placed cells.
-They stand in 40 clusters of ten cells, each with its own low tie cell and this mix, chosen for the small changes of logic and state that a functional fix in this design would need:
+They stand in 40 clusters of ten cells, each with its own low tie cell and a mix chosen for the small changes of logic and state that a functional fix in this design would need:
 
-================================  =====  ====================================================
-Cell                              Count  Use in a fix
-================================  =====  ====================================================
-``INVx2``                         2      inversion, a buffer from the pair, a mux select
-``NAND2x1``, ``NOR2x1``           1, 1   gating and decoding terms
-``AOI22x1``, ``OAI22x1``          1, 1   two-term sums and products
-``AO22x1``                        1      a 2:1 mux with one inverter, which the kit lacks
-``XOR2x1``                        1      a compare or an inverted bit
-``SDFHx1``                        1      a new register or a delayed copy
-================================  =====  ====================================================
+================================  ===========  ===========  ==========================================================
+Cell                              Clusters on  Clusters on  Use in a fix
+                                  ``clk``      ``pclk``
+================================  ===========  ===========  ==========================================================
+``INVx2``                         2            2            inversion, a buffer from the pair, a mux select
+``NAND2x1``, ``NOR2x1``           1, 1         1, 1         gating and decoding terms
+``AOI22x1``, ``OAI22x1``          1, 1         0, 1         two-term sums and products
+``AO22x1``                        1            1            a 2:1 mux with one inverter, which the kit lacks
+``XOR2x1``                        1            1            a compare or an inverted bit
+``SDFHx1``                        1            2            a new register, a delayed copy or a synchronizer stage
+================================  ===========  ===========  ==========================================================
 
-Fixes are likeliest in control, so 22 clusters are spread over the issue stage, the candidate generator, the history list, the winner select, the queues, the counters and the source control, 2 over the APB registers, with flops on ``pclk``, and 16 over the lanes, the column alignment, the source array and the gather buffer.
+Fixes are likeliest in control, so 22 clusters are spread over the issue stage, the candidate generator, the history list, the winner select, the queues, the counters and the source control, 2 over the APB registers, and 16 over the lanes, the column alignment, the source array and the gather buffer.
+The two APB clusters (``spare_22`` and ``spare_23``) give up their AOI22 for a second flop on ``pclk``.
+Each level therefore has 38 spare flops on ``clk`` and 4 on ``pclk`` (``spare_22_8_sdfh``, ``spare_22_9_sdfh``, ``spare_23_8_sdfh`` and ``spare_23_9_sdfh``), enough for a two-flop synchronizer and one register behind it.
 Each group's clusters sit at the centres of its cells, split in halves across their longer side once per cluster, so their density follows the group's cells.
 The gates and tie cells are kept through every repair, with their inputs tied low and their outputs open.
+
 The spare flops are left free for the clock-tree builder, and take the scan enable and a place in the scan chains like every other flop, so they shift and are tested before they are used.
-The spare flops hang on the ungated branches of their clock's tree.
-``make views`` lists every spare cell with its place and clock.
+They hang on the ungated branches of their clock's tree.
+No spare flop ends a scan chain, because a later change may make any of them a synchronizer's first stage, which may feed only the next stage and not ``scan_out``.
+No synchronizer's first stage ends a chain either, and chain 15, on ``pclk``, ends on a second stage at both levels.
+``make views`` lists every spare cell with its place and clock in ``spares.txt``, and its log counts the spare flops on each clock.
 
 Release 1.2 is the first such fix: ``INVALID_COUNT`` stops counting the candidates of a misframed CU, as the interface description specifies for metal revision 1.
 One inverter and one AO22 of a spare cluster among the control logic AND the invalid-candidate strobe with the CU's framing, and bit 0 of the metal revision moves to its high tie.
 The change kept every cell, place, pin and clock-tree wire of release 1.1, routed only the nets whose pins changed, and kept their wiring above M4, so that only the masks M1 to M4 and V1 to V3 changed (``runs/metal-1.rst``).
-The sources now carry that change in the RTL itself, bit 0 of the metal revision included, and both levels of release 1.5 are laid out from them anew with all 400 spare cells free.
+The sources then took that change into the RTL itself, bit 0 of the metal revision included, and both levels of release 1.5 are laid out from them with all 400 spare cells free.
 
-STALLED in metal
-~~~~~~~~~~~~~~~~
-
-Release 1.6 is the second fix.
-It adds bit 2 of ``STATUS``, STALLED, to both levels of release 1.5, as specified in Caserta-UMVE interface, APB registers.
-The base masks of both levels are out, so the change is made in the metal layers alone on each level's final layout, with spare cells.
-The sources of release 1.5 stay as they are, so that both of its levels still build byte for byte, and the change's RTL and testbench are kept as patches that the build applies to a copy of them.
-The release 1.6 configurations are the two metal levels, ``umve_1100_metal`` on the grade and ``umve_w256_metal`` on the derivative.
-Equivalence compares each metal level's layout with the synthesis of the patched RTL.
-
-The core-side register is the spare flop of the control cluster nearest the ``res_`` pins.
-``res_valid`` and ``res_ready`` are taken inside their port buffers, so the port nets stay as they are.
-``res_ready`` passes the cluster's two inverters and its XOR2 (the other input left on the tie) into a NOR2 with the core reset, and a NAND2 of its output and ``res_valid`` drives the flop's D.
-The flop's QN is therefore high when a result waits and the core is out of reset.
-The three cells delay ``res_ready`` for the register's hold, because its input budget starts at the mean clock arrival with no delay.
-Without them the grade's register had 2.3 ps of hold slack at the fast corner in the flow's timing, and with the two inverters alone 4.2 ps in the sign-off, against the 3.9 ps that it asks.
-With all three, the register's hold at FF is 22.7 ps on the grade and 37.0 ps on the derivative, and its setup at SS 152.8 ps and 128.3 ps, timed with the sign-off's parasitics of run ``stall-1``.
-
-On the APB side, both ``pclk`` spare flops, in series with nothing between them, form the synchronizer.
-A synchronizer's first stage may feed only the next stage, so a flop that ends scan chain 15, whose QN also drives ``scan_out[15]``, would be taken as the second stage.
-On neither level does either flop end a chain.
-The read term is the D net of ``apb_ready`` (``apb_sel`` and not ``apb_enable``, out of APB reset) ANDed with not ``apb_write``, with ``apb_addr[7:2]`` = 000001 and with the synchronized level, and an AO22 ORs it into the old D of ``apb_rdata[2]``.
-The access strobe must be part of the term, because a term of the address bits alone would hold ``apb_rdata[2]`` high after the access.
-The term takes nine of the 16 gates of the two APB clusters: two NOR2, two NAND2, two AOI22 used as NOR2s with their pairs joined, one OAI22 used as a NAND2, one inverter and the AO22.
-
-Each metal level uses 17 spare cells, six in the core cluster (the flop, both inverters, the XOR2, the NOR2 and the NAND2) and eleven in the APB clusters (both flops and the nine gates):
-
-===================  ===================  ===================  ==========================================
-Metal level          Core register        Cluster, distance    Synchronizer, first then second stage
-                                          to the result pins
-===================  ===================  ===================  ==========================================
-``umve_1100_metal``  ``spare_00_9_sdfh``  00, 16.1 um          ``spare_22_9_sdfh``, ``spare_23_9_sdfh``
-``umve_w256_metal``  ``spare_02_9_sdfh``  02, 13.6 um          ``spare_23_9_sdfh``, ``spare_22_9_sdfh``
-===================  ===================  ===================  ==========================================
-
-Bit 0 of the metal revision moves back to its low tie and bit 1 to its high tie, so ``REVISION`` reads 0x0000_0102.
-
-The change is a scripted stage on each level's final database.
-It picks the spare cells by query from their places, with the delay cells for the hold budget, cuts their inputs from the cluster's tie net, connects them and moves the two revision ties.
-It then routes only the nets whose pins changed, keeping each such net's wiring above M4, or above M3 where that keeps the net in one piece, and writes the final database, the GDS and the views.
-Every cell, place, pin and clock-tree wire of the parent level is kept.
-As in release 1.2, only M1 to M4 and V1 to V3 change on both levels, which ``make check-masks`` shows against each parent's GDS (run ``stall-1``).
+Release 1.6 is the second fix, STALLED, made in the metal layers alone on both levels of release 1.5 with 17 spare cells on each, both ``pclk`` spare flops among them (``runs/stall-1.rst``).
+Release 1.7 carries STALLED in the sources (see STALLED under Clocks, resets and crossings), with bit 0 of the metal revision back on its low tie and bit 1 on its high tie.
+Both of its levels are laid out on new base layers with all 400 spare cells free.
 
 Floorplan
 ---------
@@ -483,7 +537,7 @@ Every macro keeps a 2 um halo free of rows, and a row shorter than 14 um beside 
 
 In the derivative the north-west quadrant holds wide banks 0 and 1 as one facing pair around a 38.2 um channel, which takes both banks' column alignment and their gather buffer rows.
 The south-east quadrant holds banks 2 and 3 upright, each with a channel of its own, 19.1 um wide, on its west side, so that bank 2's channel opens onto the south-west quadrant and only bank 3's wires pass a macro.
-With one shared channel between banks 2 and 3, every wire from it to the lanes had to pass the 33 um of bank 2, over which only M6 runs across, and the global route read 121% of what detailed routing can fill at its tightest spot (``runs/w256-1.rst``).
+With one channel common to banks 2 and 3, every wire from it to the lanes had to pass the 33 um of bank 2, over which only M6 runs across, and the global route read 121% of what detailed routing can fill at its tightest spot (``runs/w256-1.rst``).
 The four wide banks take 11,172 um2 and the source buffer 361 um2, so the derivative's macro area is 11,533 um2 and its start 53.7% of the L in the same outline.
 
 The plane write pins lie on the notch edge above the south-east quadrant near the inner corner, and the source write pins on the notch edge beside the north-west quadrant.
