@@ -6,7 +6,7 @@ include Makefile.flow
 -include Makefile.checks
 include tests/apb_unit.mk
 
-.PHONY: all model-test cases-check bench early gate ci signoff signoff-level views pin-table
+.PHONY: all model-test cases-check bench early gate ci ci-steps signoff signoff-level views pin-table
 
 all: place
 
@@ -67,22 +67,44 @@ gate:
 	$(PNR_CMD) flow/gate.tcl > $(FLOW_DIR)/place/gate.log 2>&1 || { grep "^gate" $(FLOW_DIR)/place/gate.log; exit 1; }
 	@grep "^gate" $(FLOW_DIR)/place/gate.log
 
-# Continuous integration: every step runs, at each level, and the last line counts them
+# Continuous integration: every step runs, the common steps first and then the two levels' steps side by
+# side, each level in its own build folder and log; the last line counts them all
 CI_STEPS = model-test cases-check apb-unit apb-unit-broken
 CI_LEVEL_STEPS = bench place gate equiv early check-floorplan check-slvt check-xprop
+CI_DIR = build/ci
 
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" CI_RESULT=$(CI_DIR)/common.result
+	@echo "ci: the steps of $(LEVELS) run side by side, logs in $(CI_DIR)"
+	@for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory ci-steps LEVEL=$$level CI_LIST="$(CI_LEVEL_STEPS)" CI_PREFIX=$$level: \
+	        CI_RESULT=$(CI_DIR)/$$level.result > $(CI_DIR)/$$level.log 2>&1 & \
+	done; wait
+	@for level in $(LEVELS); do echo "ci: log of $$level"; cat $(CI_DIR)/$$level.log; done
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS) $(foreach level,$(LEVELS),$(addprefix $(level):,$(CI_LEVEL_STEPS))); do \
-	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:} ;; *) level=$(LEVEL); target=$$step ;; esac; \
-	    echo "ci: step $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$target LEVEL=$$level; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	for part in common $(LEVELS); do \
+	    if [ -f $(CI_DIR)/$$part.result ]; then \
+	        read p f rest < $(CI_DIR)/$$part.result; passed=$$((passed + p)); failed=$$((failed + f)); [ -z "$$rest" ] || failures="$$failures $$rest"; \
 	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	        failed=$$((failed + 1)); failures="$$failures $$part(no result)"; \
 	    fi; \
 	done; \
 	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The steps of one part of the CI, in turn; the result file holds the counts and the failed steps
+ci-steps:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CI_LIST); do \
+	    step=$(CI_PREFIX)$$target; \
+	    echo "ci: step $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed $$failed$$failures" > $(CI_RESULT)
