@@ -2,6 +2,10 @@
 
 EQUIV_DIR = $(CHECK_DIR)/equiv
 EQUIV_JOB = tools/equiv.yaml
+# The checker's search for a relation between free registers depends on how its threads meet: on the
+# same inputs it found none in one run of eight at four threads. An answer of 2 (no proof, no
+# difference) is searched again, up to three times; only a proof passes, and a difference fails at once.
+EQUIV_ATTEMPTS = 1 2 3
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -21,7 +25,13 @@ equiv: $(CHECK_NETLIST)
 	@python3 scripts/netlist_copy.py $(CHECK_NETLIST) $(EQUIV_DIR)/in/$(TOP).v --drop-port scan_out
 	@sed -e "s|@LIBERTY_FILES@|$(EQUIV_LIBERTY)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	@echo "equiv: proving $(CHECK_NETLIST) against the RTL in $(EQUIV_DIR)"
-	@cd "$$(realpath $(EQUIV_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@cd "$$(realpath $(EQUIV_DIR))" && for attempt in $(EQUIV_ATTEMPTS); do \
+	    rm -f report.json; eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > status; \
+	    cp eqcheck.out eqcheck_$$attempt.out; [ ! -f report.json ] || cp report.json report_$$attempt.json; \
+	    verdict=$$(grep -ho 'Verdict: [A-Z]*' eqcheck.out | head -1); \
+	    echo "equiv: search $$attempt: $${verdict:-no verdict}, exit $$status"; \
+	    [ "$$status" = 2 ] || break; \
+	done
 	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out | sed 's/^.*\] //' || true
 	@status=$$(cat $(EQUIV_DIR)/status); \
 	if [ "$$status" = 0 ]; then \
