@@ -28,7 +28,7 @@ equiv: $(CHECK_NETLIST)
 	@cd "$$(realpath $(EQUIV_DIR))" && for attempt in $(EQUIV_ATTEMPTS); do \
 	    rm -f report.json; eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; echo $$status > status; \
 	    cp eqcheck.out eqcheck_$$attempt.out; [ ! -f report.json ] || cp report.json report_$$attempt.json; \
-	    verdict=$$(grep -ho 'Verdict: [A-Z]*' eqcheck.out | head -1); \
+	    verdict=$$(grep -ho 'Verdict: [A-Z-]*' eqcheck.out | head -1); \
 	    echo "equiv: search $$attempt: $${verdict:-no verdict}, exit $$status"; \
 	    [ "$$status" = 2 ] || break; \
 	done
