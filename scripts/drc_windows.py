@@ -36,7 +36,8 @@ def window_of(path, pitch):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("drc_dirs", nargs="+", help="drc folders of sign-off runs, one a draw")
+    parser.add_argument("drc_dirs", nargs="*", help="drc folders of sign-off runs, one a draw")
+    parser.add_argument("--earlier", help="a map that this script printed for earlier draws of the same layout")
     parser.add_argument("--die", type=float, required=True, help="side of the square die, um")
     parser.add_argument("--def", dest="def_file", help="final DEF, to tell the windows over macros apart")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the macros")
@@ -44,8 +45,10 @@ def main():
     pitch = args.die / SIDE
     half = SIDE // 2
 
-    # Place each draw's windows on the grid
-    counts = {}
+    # Start from the windows that earlier draws held, then place each new draw's windows on the grid
+    counts = read_map(args.earlier) if args.earlier else {}
+    if not counts and not args.drc_dirs:
+        sys.exit("drc_windows: FAIL, no draws and no earlier map")
     for folder in args.drc_dirs:
         files = sorted(glob.glob(f"{folder}/window*.gds"))
         if not files:
@@ -64,7 +67,8 @@ def main():
     # Map the L, the notch being the north-east quarter
     inside = [(x, y) for x in range(SIDE) for y in range(SIDE) if x < half or y < half]
     never = [window for window in inside if window not in counts]
-    print(f"drc_windows: {len(args.drc_dirs)} draws held {len(inside) - len(never)} of the {len(inside)} windows inside the L")
+    draws = f"{len(args.drc_dirs)} draws" + (f" and the earlier map {args.earlier}" if args.earlier else "")
+    print(f"drc_windows: {draws} held {len(inside) - len(never)} of the {len(inside)} windows inside the L")
     print("drc_windows: map, north up, a digit is the number of draws (9 for nine or more), . never drawn")
     for y in reversed(range(SIDE)):
         row = ""
@@ -87,6 +91,31 @@ def main():
         if other:
             names = ", ".join(f"({x},{y}) {100 * macro_share((x, y), pitch, macros):.0f}%" for x, y in sorted(other))
             print(f"drc_windows: {len(other)} others, with the share over macros: {names}")
+
+
+def read_map(path):
+    """Counts of a map that main() printed: rows numbered from the north, a digit or . a window."""
+    counts = {}
+    rows = set()
+    for line in open(path):
+        line = line.rstrip("\n")
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(?:drc_windows: )?\s?(\d{1,2}) ([0-9. ]{1,%d})" % SIDE, line)
+        if not match:
+            sys.exit(f"drc_windows: FAIL, {path}: unread line {line!r}")
+        y = int(match.group(1))
+        cells = match.group(2).ljust(SIDE)
+        for x, cell in enumerate(cells):
+            inside = x < SIDE // 2 or y < SIDE // 2
+            if (cell == " ") == inside:
+                sys.exit(f"drc_windows: FAIL, {path}: row {y} does not follow the L at column {x}")
+            if cell.isdigit():
+                counts[(x, y)] = int(cell)
+        rows.add(y)
+    if rows != set(range(SIDE)):
+        sys.exit(f"drc_windows: FAIL, {path} has {len(rows)} of the {SIDE} rows")
+    return counts
 
 
 def macro_boxes(def_file, lef_files):
