@@ -78,9 +78,9 @@ Models and sign-off coverage
   On release 1.4 and on the derivative of release 1.5, the default draw and a second one (``--seed 2``) passed, and the windows that neither held were not checked (``runs/gates-4.rst``, ``runs/w256-5.rst``).
   On release 1.6's metal levels four draws passed, holding 252 of the 271 wiring points of the grade's touched nets and 325 of the derivative's 444.
   The rest lie on the die's west and south edges, by the result pins and the APB inputs, where no draw reached (``runs/stall-2.rst``).
-- On release 1.7 fifteen draws a level passed and held 227 (grade) and 223 (derivative) of the 363 windows inside the L (``runs/base-2.rst``, ``runs/base-3.rst``).
-  No draw held a window that lies wholly over an SRAM, and 11 windows of logic on the grade and 26 on the derivative, along the west edge, under the notch at the east end of the south-east quadrant and beside the derivative's wide banks, were never drawn and are unchecked.
-  The last six draws still reached 9 and 13 windows of logic that nine draws had not, so more draws may reach more of them.
+- On release 1.7 the passing draws of the default seed and seeds 2 to 41 held 233 (grade) and 239 (derivative) of the 363 windows inside the L (``runs/base-2.rst``, ``runs/base-3.rst``, ``runs/base-4.rst``); seeds 22 to 41 were drawn whole only where a cut of their windows showed one that no draw had held.
+  No seed held a window that lies wholly over an SRAM, and 6 windows of logic on the grade and 11 on the derivative, along the west edge, just under the notch at the die's east edge and beside the derivative's wide banks, were reached by none of the 41 seeds and are unchecked.
+  Seeds 22 to 41 still reached 5 and 11 new windows, so further seeds may reach some of them.
 - The project's outline check covers the top-cell wires of the GDS but not the metal of via cells.
 - The project's equivalence check searches for a relation between free registers, and on the same inputs that search gave no answer in one of eight runs at four threads on the derivative's placed netlist of release 1.7, and in every run at one thread.
   The check searches up to three times and passes only on a proof, so an unlucky run fails rather than passes, and a netlist whose every search ends without an answer fails after about six minutes (``runs/base-3.rst``).
