@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include Makefile.flow
 -include Makefile.checks
 include tests/apb_unit.mk
+include tests/reset_top.mk
 
 .PHONY: all model-test cases-check bench early gate ci ci-steps signoff signoff-level views pin-table
 
@@ -69,7 +70,7 @@ gate:
 
 # Continuous integration: every step runs, the common steps first and then the two levels' steps side by
 # side, each level in its own build folder and log; the last line counts them all
-CI_STEPS = model-test cases-check apb-unit apb-unit-broken
+CI_STEPS = model-test cases-check apb-unit apb-unit-broken reset-top
 CI_LEVEL_STEPS = bench place gate equiv early check-floorplan check-slvt check-xprop
 CI_DIR = build/ci
 

@@ -594,9 +594,12 @@ module umve #(
 
   // Check that the array copy stays clear of row groups in cycles 0 to 2.
   // The checks here and in the units stay off while rst is still unknown at power-up.
+  // A row group sampled at or before a reset edge in the last two cycles was cleared by it, so the sampled
+  // reset of those cycles excuses it, since disable iff reads rst only now.
   array_copy_outside_search: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    src_write |-> !issue_valid && !$past(issue_valid) && !$past(issue_valid, 2)
+    src_write |-> !issue_valid && ($past(rst) || !$past(issue_valid))
+      && ($past(rst) || $past(rst, 2) || !$past(issue_valid, 2))
   );
 
   applied_counts_agree: assert property (

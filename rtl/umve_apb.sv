@@ -39,10 +39,18 @@ module umve_apb (
 
   // Register the core status levels before they cross
   logic core_reset_flag;
+  logic core_reset_echo;
+  logic crossing_rst;
   logic idle_held;
 
+  // Raise the core reset's flag in reset and hold it until the APB side has seen it come back, so that the
+  // APB side sees every core reset, also one shorter than a pclk cycle
   always_ff @(posedge clk) begin
-    core_reset_flag <= rst;
+    if (rst) begin
+      core_reset_flag <= 1'b1;
+    end else if (core_reset_echo) begin
+      core_reset_flag <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -79,9 +87,11 @@ module umve_apb (
     .sync_out (core_reset_seen)
   );
 
+  // Keep this synchronizer out of the APB reset as well, so that a read right after the APB reset returns
+  // the current IDLE
   umve_sync u_idle_sync (
     .clk      (pclk),
-    .rst      (prst),
+    .rst      (1'b0),
     .async_in (idle_held),
     .sync_out (idle_seen)
   );
@@ -94,6 +104,18 @@ module umve_apb (
     .async_in (stalled_held),
     .sync_out (stalled_seen)
   );
+
+  // Bring the APB side's core reset back into the core domain. The core side of both handshakes stays in
+  // reset until the APB side has left the core reset, so that no acknowledge or request from before the
+  // reset reaches a side that has already left it.
+  umve_sync u_core_reset_echo_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (core_reset_seen),
+    .sync_out (core_reset_echo)
+  );
+
+  assign crossing_rst = rst || core_reset_flag || core_reset_echo;
 
   // Bring ENABLE into the core domain
   logic control_enable;
@@ -114,7 +136,8 @@ module umve_apb (
   logic       error_load;
 
   assign error_events = {count_passed_error, source_frame_error, plane_frame_error};
-  assign error_load = error_source_idle && error_pending != '0;
+  // Load the word only as the request rises, so that it holds until the APB side has taken it
+  assign error_load = error_source_idle && !crossing_rst && error_pending != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,11 +156,11 @@ module umve_apb (
     end
   end
 
-  // Events that arrive while the APB side is in reset are taken and then lost to the held flags
+  // Events wait in error_pending while the core side of the handshake is still held in reset
   // verilator lint_off PINCONNECTEMPTY
   umve_handshake u_error_handshake (
     .source_clk  (clk),
-    .source_rst  (rst),
+    .source_rst  (crossing_rst),
     .send        (error_pending != '0),
     .source_idle (error_source_idle),
     .source_done (),
@@ -156,16 +179,16 @@ module umve_apb (
   logic [95:0] counter_copy;
 
   // verilator lint_off PINCONNECTEMPTY
-  umve_handshake #(
-    .DROP_STALE_REQUEST (1'b1)
-  ) u_counter_handshake (
+  // The core side leaves reset only after the APB side has, so the first request that it sees comes from
+  // after the core reset and takes counts from after it.
+  umve_handshake u_counter_handshake (
     .source_clk  (pclk),
     .source_rst  (core_reset_seen),
     .send        (1'b1),
     .source_idle (),
     .source_done (counter_done),
     .target_clk  (clk),
-    .target_rst  (rst),
+    .target_rst  (crossing_rst),
     .target_take (counter_take)
   );
   // verilator lint_on PINCONNECTEMPTY
@@ -208,13 +231,17 @@ module umve_apb (
   logic [5:0]  word;
   logic        setup_end;
   logic        write_end;
+  logic [31:0] rdata_register;
+  logic        ready_register;
+  logic        slverr_register;
   logic        core_register;
   logic [31:0] read_value;
   logic [2:0]  error_flags;
 
   assign word = apb_addr[7:2];
   assign setup_end = apb_sel && !apb_enable;
-  assign write_end = apb_sel && apb_enable && apb_write;
+  // Write only in an access phase that this port answers, because one cut by an APB reset never completes
+  assign write_end = apb_sel && apb_enable && apb_write && ready_register;
   assign core_register = word == CU_COUNT || word == INVALID_COUNT || word == DEC_COUNT;
 
   always_comb begin
@@ -235,22 +262,27 @@ module umve_apb (
   // Answer in the access phase
   always_ff @(posedge pclk) begin
     if (prst) begin
-      apb_ready <= 1'b0;
-      apb_rdata <= '0;
-      apb_slverr <= 1'b0;
+      ready_register <= 1'b0;
+      rdata_register <= '0;
+      slverr_register <= 1'b0;
     end else begin
-      apb_ready <= setup_end;
-      apb_rdata <= '0;
-      apb_slverr <= 1'b0;
+      ready_register <= setup_end;
+      rdata_register <= '0;
+      slverr_register <= 1'b0;
       if (setup_end) begin
         if (core_register && core_reset_seen) begin
-          apb_slverr <= 1'b1;
+          slverr_register <= 1'b1;
         end else if (!apb_write) begin
-          apb_rdata <= read_value;
+          rdata_register <= read_value;
         end
       end
     end
   end
+
+  // Hold the port low from the edge at which the APB reset takes effect, as the core ports are
+  assign apb_ready = ready_register & !prst;
+  assign apb_rdata = rdata_register & {32{!prst}};
+  assign apb_slverr = slverr_register & !prst;
 
   // Write CTRL and clear ERROR flags, keeping any flag raised on the same edge
   always_ff @(posedge pclk) begin

@@ -310,9 +310,12 @@ module umve_cand_gen (
     advance |-> cand_valid
   );
 
+  // The sampled reset of the three cycles stands in the antecedent as well, because disable iff reads rst
+  // only now, and a reset in those cycles clears the start that the check looks back to.
   first_candidate_after_three_cycles: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    $past(start, 3) && !$past(start, 2) && !$past(start) |-> cand_valid && cand_index == 7'd0
+    !$past(rst, 3) && !$past(rst, 2) && !$past(rst) && $past(start, 3) && !$past(start, 2) && !$past(start)
+      |-> cand_valid && cand_index == 7'd0
   );
 
 endmodule

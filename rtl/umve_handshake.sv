@@ -1,8 +1,6 @@
 // Four-phase handshake between two clock domains
 
-module umve_handshake #(
-  parameter bit DROP_STALE_REQUEST = 1'b0
-) (
+module umve_handshake (
   input  logic source_clk,
   input  logic source_rst,
   input  logic send,
@@ -17,7 +15,6 @@ module umve_handshake #(
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
-  logic armed;
 
   // Raise the request from idle and drop it once acknowledged
   assign source_idle = !request && !acknowledge_seen;
@@ -49,24 +46,14 @@ module umve_handshake #(
     .sync_out (acknowledge_seen)
   );
 
-  // Acknowledge follows the request, and its rise takes the data
-  assign target_take = armed && request_seen && !acknowledge;
+  // Acknowledge follows the request, and its rise takes the data, never in reset
+  assign target_take = !target_rst && request_seen && !acknowledge;
 
   always_ff @(posedge target_clk) begin
     if (target_rst) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_seen;
-    end
-  end
-
-  // Optionally let a request that was already high when the target left reset pass untaken,
-  // because its source may be about to change the data under it
-  always_ff @(posedge target_clk) begin
-    if (target_rst) begin
-      armed <= !DROP_STALE_REQUEST;
-    end else if (!request_seen) begin
-      armed <= 1'b1;
     end
   end
 

@@ -86,7 +86,7 @@ needs = ["build/flow/place/umve.def"]
 
 [[fault]]
 name = "apb_ready_input_cut"
-build = "sed -i 's/ ( u_apb\\.apb_ready\\$_SDFF_PP0_ D )//' build/flow/place/umve.def"
+build = "sed -i 's/ ( u_apb\\.ready_register\\$_SDFF_PP0_ D )//' build/flow/place/umve.def"
 command = "make -f Makefile.checks check-xprop"
 says = "xprop: FAIL on the netlist"
 needs = ["build/flow/place/umve.def"]
@@ -135,8 +135,8 @@ reason = "APB addresses are of 32-bit words, only bits 2:0 of a write hold writa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.control_enable", "u_apb.idle_held", "u_apb.stalled_held", "u_apb.u_counter_handshake.acknowledge", "u_apb.u_counter_handshake.request", "u_apb.u_error_handshake.acknowledge", "u_apb.u_error_handshake.request"]
-reason = "ENABLE, IDLE and STALLED are levels, and the two handshakes' request and acknowledge are four-phase levels; each enters a two-flop synchronizer"
+from = ["u_apb.control_enable", "u_apb.idle_held", "u_apb.stalled_held", "u_apb.u_core_reset_sync.sync_out", "u_apb.u_counter_handshake.acknowledge", "u_apb.u_counter_handshake.request", "u_apb.u_error_handshake.acknowledge", "u_apb.u_error_handshake.request"]
+reason = "ENABLE, IDLE and STALLED are levels, the APB side's copy of the core reset returns to the core domain as a level, and the two handshakes' request and acknowledge are four-phase levels; each enters a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -147,13 +147,13 @@ reason = "the APB reset enters its own two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["u_apb.core_reset_flag"]
-reason = "the core domain's reset state enters a two-flop synchronizer in the APB domain, for CORE_RESET and slverr"
+reason = "the core domain's reset flag, held from the core reset until the APB side's copy has come back, enters a two-flop synchronizer in the APB domain, for CORE_RESET, slverr and the APB side's reset of both handshakes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.error_word"]
 to = ["u_apb.error_flags"]
-reason = "the error word is held while the error handshake's request is high, and the APB side takes it only after that request has passed its synchronizer"
+reason = "the error word is loaded only as the error handshake's request rises, which the core side allows only once the APB side's acknowledge of the last request has come back and fallen, or once the APB side has left the core reset, and the APB side takes it only after that request has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
