@@ -32,6 +32,8 @@ def parse_arguments():
     parser.add_argument("--bound", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--tighter-bound", type=float, required=True,
                         help="largest difference allowed where the model asks more of the top than the block needs, in ps")
+    parser.add_argument("--setup-tighter-bound", nargs=2, action="append", default=[], metavar=("MODE", "PS"),
+                        help="a wider tighter bound for the input setup arcs of one mode's models, in ps")
     return parser.parse_args()
 
 
@@ -230,7 +232,7 @@ def group_of(port):
     return None
 
 
-def compare_timing(view, model_path, table_path, derates, bound, tighter_bound, failures):
+def compare_timing(view, model_path, table_path, derates, bound, tighter_bound, setup_tighter_bound, failures):
     try:
         cell_name, arcs, loads = read_model(model_path)
         figures, clocks = read_block_timing(table_path)
@@ -302,10 +304,11 @@ def compare_timing(view, model_path, table_path, derates, bound, tighter_bound, 
         # safe for the top, and is listed, and fails only at the wider bound for tighter models.
         for key, model, block in entries:
             looser = model - block if key[4] == "early" else block - model
+            allowed = setup_tighter_bound if key[0] == "input" and key[4] == "setup" else tighter_bound
             if looser > bound:
                 failures.add(f"{view}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
                              f"{looser:.2f} ps looser", f"{view} difference")
-            elif -looser > tighter_bound:
+            elif -looser > allowed:
                 failures.add(f"{view}: {' '.join(key)} is {model:.2f} ps in the model and {block:.2f} ps in the block, "
                              f"{-looser:.2f} ps tighter", f"{view} difference")
             elif -looser > bound:
@@ -505,6 +508,14 @@ def main():
     failures = Failures()
     if not arguments.timing:
         failures.add("no model to compare")
+    setup_bounds = {}
+    for mode, value in arguments.setup_tighter_bound:
+        try:
+            setup_bounds[mode] = float(value)
+        except ValueError:
+            failures.add(f"{mode}: the setup tighter bound {value} is not a number")
+            continue
+        print(f"compare_views: {mode} input setup arcs may be at most {setup_bounds[mode]} ps tighter")
     derates = {}
     for mode, path in arguments.sdc:
         try:
@@ -518,7 +529,9 @@ def main():
         if mode not in derates:
             failures.add(f"{mode} {corner}: no constraints of the mode's models to take the derates from")
             continue
-        compare_timing(f"{mode} {corner}", model, table, derates[mode], arguments.bound, arguments.tighter_bound, failures)
+        setup_tighter_bound = setup_bounds.get(mode, arguments.tighter_bound)
+        compare_timing(f"{mode} {corner}", model, table, derates[mode], arguments.bound, arguments.tighter_bound,
+                       setup_tighter_bound, failures)
     for mode in sorted(set(derates) - {mode for mode, _, _, _ in arguments.timing}):
         failures.add(f"{mode}: constraints given but no model to compare")
     try:
@@ -528,7 +541,8 @@ def main():
     if failures.count:
         print(f"compare_views: FAIL, {failures.count} differences or unread items, bound {arguments.bound} ps")
         sys.exit(1)
-    print(f"compare_views: PASS, models within {arguments.bound} ps of the block, or at most {arguments.tighter_bound} ps tighter, at "
+    wider = "".join(f", {mode} input setup {value} ps" for mode, value in sorted(setup_bounds.items()))
+    print(f"compare_views: PASS, models within {arguments.bound} ps of the block, or at most {arguments.tighter_bound} ps tighter{wider}, at "
           f"{', '.join(f'{mode} {corner}' for mode, corner, _, _ in arguments.timing)}, LEF outline and pins equal to the GDS's")
 
 
