@@ -55,6 +55,7 @@ Streams and their order
 Plane loads, source loads, descriptors and results are in CU order.
 The k-th descriptor after a core reset is searched on the k-th plane load and the k-th source load, and gives the k-th result.
 You may send a CU's loads before or after its descriptor.
+A CU starts only once both of its loads have ended.
 The engine holds two plane loads and two source loads, so the plane load of CU k+2 waits (``plane_ready`` low) until the search of CU k has read its last row group.
 
 Decisions are a separate stream, one decision transfer for every coded CU in coding order (whether the engine searched it or not), plus the trial decisions described under `History list`_.
@@ -153,7 +154,7 @@ History list
 ------------
 
 The history list has eight entries, entry 0 the most recent.
-At the edge where a decision is accepted, the engine takes these steps, every one from the values before the edge:
+At the edge where a decision is accepted, the engine takes these steps in order, steps 1 and 2 from the list and the snapshot as they were before the edge:
 
 1. With ``save`` set, the snapshot becomes the list.
 2. With ``restore`` set, the list becomes the snapshot.
@@ -168,11 +169,12 @@ Before the CUs of a trial are coded for real, send each trial CU's decision with
 Afterwards send a decision with ``restore`` set, then the decisions of the partition that was coded.
 The snapshot holds one level of trial.
 
-The engine holds ``dec_ready`` low while a descriptor is waiting for its bases and the applied decision count equals its ``dec_count``.
+The engine holds ``dec_ready`` low while a descriptor is waiting for its bases and the applied decision count equals its ``dec_count``, and in the cycle in which a descriptor whose count has passed reads its bases.
 It reads the bases of the oldest waiting descriptor in the cycle after the last decision that it needs is accepted, and raises ``dec_ready`` in the cycle after that.
 A decision can therefore never be applied on the same edge as a descriptor's bases are read, so a descriptor's ``clear`` and a decision never meet.
 
 A descriptor's count is compared with the applied count ``n`` as ``d = (n - dec_count) mod 256``.
+Only the oldest waiting descriptor is compared, in every cycle.
 With ``d = 0`` the bases are read.
 With ``d`` from 128 to 255 the descriptor waits.
 With ``d`` from 1 to 127 the count has passed: the engine sets the COUNT_PASSED error flag and reads the bases at once from the list as it is.
@@ -188,14 +190,16 @@ APB registers
 
 The APB slave has no wait states.
 ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are registered: they are set at the ``pclk`` edge that ends the setup phase, hold through the access phase and are low at every other time.
-A write takes effect at the edge that ends its access phase.
+Each register's output is gated with the synchronized APB reset, so that all three are low from the edge at which an APB reset takes effect.
+In a write, ``apb_rdata`` is zero.
+A write takes effect at the edge that ends its access phase, and a write whose access phase an APB reset cuts never takes effect.
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 
 =======  =================  ======  ========  =============================================================
 Offset   Register           Access  Domain    Fields
 =======  =================  ======  ========  =============================================================
 0x00     ``CTRL``           RW      APB       bit 0 ENABLE, reset 1: the engine may start CUs
-0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine; bit 2 STALLED: a result waits at the result port (release 1.6's metal levels and release 1.7)
+0x04     ``STATUS``         RO      APB       bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no CU in the engine; bit 2 STALLED: a result waits at the result port (release 1.6's metal levels and releases 1.7 and 1.8)
 0x08     ``ERROR``          RW1C    APB       bit 0 PLANE_FRAME, bit 1 SOURCE_FRAME, bit 2 COUNT_PASSED; write 1 to clear
 0x0C     ``CU_COUNT``       RO      core      results transferred since the core reset
 0x10     ``INVALID_COUNT``  RO      core      candidates outside the window; see below for each metal revision
@@ -203,9 +207,10 @@ Offset   Register           Access  Domain    Fields
 0x18     ``REVISION``       RO      APB       bits 7:0 metal revision, bits 15:8 base revision, bits 31:16 zero
 =======  =================  ======  ========  =============================================================
 
-Other addresses read as zero and ignore writes, without an error.
+Other addresses, and bits that the table does not name, read as zero and ignore writes, without an error.
 Writes to read-only registers are ignored.
 The error flags are sticky; an event on the same edge as a write that clears its flag leaves the flag set.
+An event sets its flag within 20 ``pclk`` cycles.
 
 ``REVISION`` names the function that software sees, not the layout that carries it.
 The register came with release 1.1, and every release since has base revision 1:
@@ -219,17 +224,22 @@ Release and level                                          ``REVISION``     Meta
 1.5, ``umve_1100`` and ``umve_w256``                       0x0000_0101      1
 1.6, ``umve_1100_metal`` and ``umve_w256_metal``           0x0000_0102      2
 1.7, ``umve_1100`` and ``umve_w256``                       0x0000_0102      2
+1.8, ``umve_1100`` and ``umve_w256``                       0x0000_0102      2
 =========================================================  ===============  ===============
 
 The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
-Release 1.6 moves bit 0 of the metal revision back to its low tie and bit 1 to its high tie, and release 1.7 wires the ties that way in its sources.
+Release 1.6 moves bit 0 of the metal revision back to its low tie and bit 1 to its high tie, and releases 1.7 and 1.8 wire the ties that way in their sources.
 Blocks that read the same value are told apart by the name of their hand-off and by the chip's own identification, never by ``REVISION``.
 Each bit of the metal revision comes from its own pair of tie cells, one high and one low, so that a metal change flips the bit by moving one connection.
 ``REVISION`` is a constant, so a read of it never takes ``apb_slverr``, also while CORE_RESET is set.
 
-Release 1.6's metal levels and release 1.7 both read 0x0000_0102, since both carry STALLED and the ``INVALID_COUNT`` rule of metal revision 2, but they differ at one read.
-Release 1.6 lacks the CORE_RESET term in STALLED (see below), so a read of ``STATUS`` at the start of a core reset can return 0x5, with CORE_RESET and STALLED both set, and release 1.7 never returns it.
-If your firmware must rule that read out, tell the releases apart by the hand-off name, ``umve_1100_metal`` and ``umve_w256_metal`` for release 1.6 against ``umve_1100`` and ``umve_w256`` for release 1.7.
+Release 1.6's metal levels and releases 1.7 and 1.8 all read 0x0000_0102, since all carry STALLED and the ``INVALID_COUNT`` rule of metal revision 2, and the function described here is the same in all three.
+They differ only where the earlier ones depart from it.
+Release 1.6 lacks the CORE_RESET term in STALLED (see below), so a read of ``STATUS`` at the start of a core reset can return 0x5, with CORE_RESET and STALLED both set, and releases 1.7 and 1.8 never return it.
+Releases 1.6 and 1.7 depart from this description around the resets, where release 1.8 keeps to it.
+In them, the first reads of IDLE after an APB reset return 0, an access whose setup phase ends at the edge at which an APB reset takes effect completes, and a write held across an APB reset takes effect.
+CORE_RESET can miss a core reset shorter than about a ``pclk`` cycle, and after a core reset of a few ``pclk`` cycles or less an error event can be lost and a counter can return a count from before the reset.
+If your firmware must allow for these, tell the releases apart by the hand-off, ``umve_1100_metal`` and ``umve_w256_metal`` for release 1.6, and ``umve_1100`` and ``umve_w256`` of release 1.7 or 1.8 by the release named with it.
 
 ``INVALID_COUNT`` counts the candidates that could not be costed, as the encoder's software reads it to judge whether the search window fits the motion:
 
@@ -237,17 +247,20 @@ If your firmware must rule that read out, tell the releases apart by the hand-of
 - Metal revision 1 (release 1.2) counts only the candidates that fell outside the window in a correctly framed CU. The candidates of a misframed CU are not counted, since ``ERROR`` already reports the framing fault.
   Whether a candidate is counted follows the framing of the candidate's own CU, also where a misframed CU directly follows a framed one or precedes it.
   The result, its cost and index, the error flags and the other counters are the same in both revisions.
-- Metal revision 2 (releases 1.6 and 1.7) counts as metal revision 1.
+- Metal revision 2 (releases 1.6, 1.7 and 1.8) counts as metal revision 1.
 
 Software that reads ``INVALID_COUNT`` should read ``REVISION`` first to know which rule applies.
 
 The counters are 32 bits and wrap.
 They are copied from the core domain under a handshake, and a read returns a value that is no older than 20 ``pclk`` cycles.
 IDLE and CORE_RESET pass through two-flop synchronizers and lag the core by up to three ``pclk`` cycles.
+CORE_RESET shows every core reset, also one shorter than a ``pclk`` cycle, because the core domain holds its flag until the APB domain has seen it.
+It is therefore set within three ``pclk`` cycles of the start of a core reset, and clears within three ``pclk`` cycles of its end or within seven of its start, whichever is later.
 An access to a core-domain register while CORE_RESET is set completes with ``apb_slverr`` high, reads zero and has no effect.
 
 IDLE is set while the engine holds no descriptor, no CU in flight, no result and no plane or source load.
-Clearing ENABLE stops the engine at the next CU boundary: the CU being searched finishes, and loads, descriptors and decisions are still accepted while there is room.
+During a core reset IDLE is 0, with the same lag.
+Clearing ENABLE stops the engine at the next CU boundary: the CU being searched finishes, and loads, descriptors and decisions are still accepted while there is room, and bases are still read.
 
 STALLED is set when a result waits at the result port (``res_valid`` high and ``res_ready`` low) as the core clock domain saw it at its last ``clk`` edge.
 A core-side register takes that level at each ``clk`` edge, and a two-flop synchronizer passes it to the APB domain, so STALLED lags the port by up to three ``pclk`` cycles, like IDLE.
@@ -257,15 +270,15 @@ A write to ``STATUS`` is ignored, and a read returns STALLED in its own access o
 
 During a core reset alone, the core-side register holds 0, as ``res_valid`` is low then too.
 A read that returns CORE_RESET = 1 returns STALLED = 0.
-In release 1.7 this holds by construction, because bit 2 reads the synchronized STALLED AND NOT the synchronized CORE_RESET.
+Since release 1.7 this holds by construction, because bit 2 reads the synchronized STALLED AND NOT the synchronized CORE_RESET.
 The register and the flag behind CORE_RESET change at the same ``clk`` edge but pass separate synchronizers, and on release 1.6's metal levels, which lack that term, a ``pclk`` edge between their arrivals or a metastable first stage can break the rule.
 At the start of a core reset, STALLED may still read 1 for up to three ``pclk`` cycles, just as CORE_RESET may still read 0.
-In the first ``pclk`` cycle after a core reset of three ``pclk`` cycles or more ends, STALLED reads 0, because no result can wait yet.
-After a shorter core reset a 1 from before it may still be in the synchronizer, and STALLED reads 0 at most three ``pclk`` cycles after the reset ends.
+Once CORE_RESET has cleared after a core reset, STALLED no longer shows a result from before that reset.
 
-During an APB reset alone, no transfer completes, and ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` stay low, also with ``apb_sel`` high and the address held at 0x04.
-STALLED's synchronizer on the APB side needs no reset, since ``apb_rdata`` is low in an APB reset anyway.
-It keeps following the core through the reset, so a read of ``STATUS`` in the first ``pclk`` cycle after the APB reset ends already returns the current STALLED.
+During an APB reset alone, no transfer completes, and ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` are low from the edge at which the reset takes effect until it ends, also with ``apb_sel`` high and the address held at 0x04.
+An access that the reset interrupts never completes, so start it again after the reset.
+The synchronizers of IDLE and STALLED on the APB side have no reset, since ``apb_rdata`` is low in an APB reset anyway.
+They keep following the core through the reset, so a read of ``STATUS`` in the first ``pclk`` cycle after the APB reset ends already returns the current IDLE and STALLED.
 
 Resets
 ------
@@ -284,7 +297,10 @@ The core keeps running through it, and the counters keep their values, since the
 In ``scan_mode`` the reset synchronizers are bypassed, and ``rst_n`` and ``preset_n`` act directly.
 
 A reset empties the crossings as well.
-An error event in the last few cycles before a core reset, or while the APB domain is in reset, can therefore be lost.
+An error event in the last 20 ``pclk`` cycles before a core reset, or while the APB domain is in reset, can therefore be lost.
+After a core reset, the core side of the crossings waits until the APB domain has seen the reset end, and an error event in that time sets its flag once it has.
+An event after the end of a core reset is never lost, however short the reset was.
+A counter that is read with CORE_RESET clear after a core reset returns a count from after that reset.
 Hold ``rst_n`` for at least five ``pclk`` cycles at power-up, so that the crossings into the APB domain settle.
 
 Scan

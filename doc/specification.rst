@@ -267,6 +267,8 @@ Throughput
 
 A 16x16 CU has 65 candidates of four read cycles, 260 read cycles in all.
 With its planes and source resident, the search takes those 260 cycles plus the start and the pipeline, and the bound on the figure ``search_cycles`` is 300.
+``search_cycles`` counts the ``clk`` cycles from the edge that transfers a 16x16 CU's descriptor, with both of its loads in, its decision count reached and every earlier result taken, to the edge after which ``res_valid`` rises with its result.
+The bench counts it on the last CU of its throughput run, whose descriptor it offers once those conditions have held for 40 cycles.
 A plane load is 512 transfers at one a cycle, so a stream of CUs with full loads is bounded by the plane port at 512 cycles a CU, whatever the shape.
 During a 16x16 search that overlaps a load, about 87 rows arrive for every 260 read cycles, which the write slots absorb, so the search takes about 347 cycles and never limits the stream.
 The bound on the sustained interval ``cu_cycles`` is 560.
@@ -298,6 +300,28 @@ Events (the error flags) cross as a four-phase request and acknowledge whose res
 A toggle is not used, because a reset of its source alone would look like an event.
 Counters cross as a snapshot under such a handshake.
 
+Resets across the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset reaches the APB domain as a flag, ``u_apb.core_reset_flag``, which the core reset sets and which stays set until its synchronized copy ``core_reset_seen`` has come back into the core domain through a second synchronizer, ``u_apb.u_core_reset_echo_sync``.
+A core reset of one ``clk`` cycle therefore still reaches the APB side, and ``core_reset_seen`` resets the APB side of both handshakes and clears the counter copy for every core reset.
+CORE_RESET is set within three ``pclk`` cycles of the start of a core reset, and the flag's round trip of two synchronizers keeps it set until at most seven ``pclk`` cycles after the start, or three after the end of a longer reset.
+
+The core side of both handshakes is reset by ``crossing_rst``, the OR of ``rst``, the flag and its returned copy, so it leaves reset only after the APB side has.
+Both synchronizers of a handshake run without reset, and by then the APB side's request and acknowledge are low and have passed them, so no acknowledge of a request that the reset withdrew can meet a new request.
+Error events that arrive meanwhile collect in ``error_pending``, which only the core reset clears, and are sent once ``crossing_rst`` falls.
+``error_word`` is loaded only at the edge at which the request rises, so it holds until the APB side has acknowledged that request and the acknowledge has come back, or until a core reset has passed both sides.
+The counter handshake takes a snapshot only out of reset, and the first request that it sees after a core reset was raised after the APB side left that reset, so the copy never returns a count from before it.
+
+``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are registers cleared in the APB reset and gated with its inverse, as the core ports are with the core reset's.
+The register alone would clear one ``pclk`` edge after the reset takes effect, because the synchronized reset rises just after that edge.
+The synchronizer of IDLE runs without reset, as those of CORE_RESET and STALLED do, so that the first read after an APB reset returns the current level.
+
+A design assertion that looks back more than one cycle also requires the sampled reset low in every cycle that it looks back over, because ``disable iff`` reads only the present reset, and a reset in those cycles clears what the check looks back to.
+``first_candidate_after_three_cycles`` and ``array_copy_outside_search`` are written this way.
+The first fired at the end of a core reset of 1 to 4.5 cycles at a CU's start on release 1.7's RTL, and the reset test covers it.
+The second never fired there, because the reset also clears the array copy and a new one needs a whole source load, so no test shows its old form failing.
+
 STALLED
 ~~~~~~~
 
@@ -328,26 +352,45 @@ The three flops are scan flops like every other.
 The core register sits in a ``clk`` chain and both synchronizer stages in chain 15.
 
 The locked testbench puts STALLED's cases into its twelve runs (``reset_core``, ``reset_apb``, ``backpressure`` and ``apb``) and fails any ``STATUS`` read with CORE_RESET and STALLED both set.
-The unit test of the APB registers (``make apb-unit``) drives ``res_valid``, ``res_ready`` and both resets directly.
-It checks every ``STATUS`` read against the held core-side levels with up to three ``pclk`` cycles of lag, and forces both synchronized levels high to see bit 2 low.
-``make apb-unit-broken`` runs it on eight broken copies of the APB registers, each of which it must fail, and CI runs both:
 
-=====================  ==========================================================================
-Copy                   Fault
-=====================  ==========================================================================
-``valid_alone``        the core register takes ``res_valid`` alone
-``valid_and_ready``    the core register takes ``res_valid && res_ready``
-``kept_in_reset``      the core register is not cleared in the core reset
-``no_reset_gate``      bit 2 reads ``stalled_seen`` without the CORE_RESET term
-``no_synchronizer``    bit 2 reads the core register directly
-``one_flop``           bit 2 reads the synchronizer's first stage
-``sync_in_apb_reset``  the synchronizer is cleared in the APB reset
-``rdata_held``         ``apb_rdata`` holds its value after the access
-=====================  ==========================================================================
+Tests of the APB registers and the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two gaps remain.
-A core register that is not cleared in the reset is hidden at the ports by the CORE_RESET term, so only the unit test's own check of ``stalled_seen`` catches it.
-The check that the two bits are never set together holds in RTL simulation only, where no metastability is modelled.
+The unit test of the APB registers (``make apb-unit``, ``tests/apb_unit_tb.sv``) drives the core-side levels, the error events, the counters and both synchronized resets directly.
+It checks every ``STATUS`` read against the held core-side levels with up to three ``pclk`` cycles of lag, and CORE_RESET against the times given in the interface description.
+It forces both synchronized levels high to see bit 2 low.
+It reads ``STATUS`` in the first four ``pclk`` cycles after APB resets, cuts accesses and held writes by APB resets, and sends error events and counter reads around 400 core resets of 1 to 11 ``clk`` cycles.
+Two monitors check that ``counter_snapshot`` and ``error_word`` have held for a whole ``pclk`` cycle at every edge at which the APB side takes them, since the sign-off's crossing check does not judge data stability.
+
+The reset test at the top level (``make reset-top``, ``tests/reset_top_tb.sv``) runs the grade's RTL with its assertions.
+It sends a misframed plane load and a passed count around 240 core resets of 2 to 11 cycles, and cuts an 8x8 CU at its start by core resets of 1 to 6.5 cycles, each followed by a CU whose result must equal an uncut one's.
+
+``make apb-unit-broken`` runs the unit test on broken copies of the APB registers and the handshake, each of which it must fail, and CI runs all three:
+
+=============================  ==================================================================================
+Copy                           Fault
+=============================  ==================================================================================
+``valid_alone``                STALLED's core register takes ``res_valid`` alone
+``valid_and_ready``            STALLED's core register takes ``res_valid && res_ready``
+``kept_in_reset``              STALLED's core register is not cleared in the core reset
+``no_reset_gate``              bit 2 reads ``stalled_seen`` without the CORE_RESET term
+``no_synchronizer``            bit 2 reads the core register directly
+``one_flop``                   bit 2 reads the synchronizer's first stage
+``sync_in_apb_reset``          STALLED's synchronizer is cleared in the APB reset
+``rdata_held``                 ``apb_rdata`` holds its value after the access
+``idle_sync_in_apb_reset``     IDLE's synchronizer is cleared in the APB reset
+``ports_ungated``              the port's registers are not gated with the APB reset
+``error_source_core_reset``    the core side of the error handshake is reset by the core reset alone
+``flag_follows_reset``         CORE_RESET's flag follows the core reset and is not held until seen
+``write_unanswered``           a write takes effect in an access phase that the port did not answer
+``take_in_reset``              the handshake's target takes its data while held in reset
+=============================  ==================================================================================
+
+Each of the last six is a fault of release 1.7 or one that a sign-off mutant showed the locked testbench misses, and the unit test fails on release 1.7's APB registers as well.
+Gaps remain.
+A core register of STALLED that is not cleared in the reset is hidden at the ports by the CORE_RESET term, so only the unit test's own check of ``stalled_seen`` catches it.
+The synchronized CORE_RESET and STALLED can both be high after a short core reset, and only the read gate keeps them apart in ``STATUS``.
+The unit test drives the synchronized APB reset, so no test holds a write across ``preset_n`` through the real reset synchronizer, and the reset test runs the grade's RTL only.
 
 Clock gating
 ------------
