@@ -16,19 +16,19 @@ umve,timed_endpoints,46522
 umve,wire_length_um,454731
 umve_1100,bench_cu_cycles,513
 umve_1100,bench_search_cycles,275
-umve_1100,cell_area_um2,7623.65
+umve_1100,cell_area_um2,7628.4
 umve_1100,core_area_um2,44352.4
 umve_1100,die_area_um2,44808.4
-umve_1100,excepted_endpoints,7242
+umve_1100,excepted_endpoints,7292
 umve_1100,exceptions,32
-umve_1100,hold_slack_ns,0.006811
+umve_1100,hold_slack_ns,0.007702
 umve_1100,max_delays_ns,5.909
 umve_1100,period_ns,0.909
-umve_1100,power_mw,85.8436
-umve_1100,setup_slack_ns,0.025074
-umve_1100,synth_cells,36299
-umve_1100,timed_endpoints,46693
-umve_1100,wire_length_um,456342
+umve_1100,power_mw,86.041
+umve_1100,setup_slack_ns,0.026737
+umve_1100,synth_cells,36363
+umve_1100,timed_endpoints,46687
+umve_1100,wire_length_um,467435
 umve_1100_metal,bench_cu_cycles,513
 umve_1100_metal,bench_search_cycles,275
 umve_1100_metal,cell_area_um2,7602.08
@@ -61,19 +61,19 @@ umve_eco,timed_endpoints,46521
 umve_eco,wire_length_um,454754
 umve_w256,bench_cu_cycles,513
 umve_w256,bench_search_cycles,275
-umve_w256,cell_area_um2,7626.35
+umve_w256,cell_area_um2,7537.99
 umve_w256,core_area_um2,44352.4
 umve_w256,die_area_um2,44808.4
-umve_w256,excepted_endpoints,7234
+umve_w256,excepted_endpoints,7288
 umve_w256,exceptions,32
-umve_w256,hold_slack_ns,0.007971
+umve_w256,hold_slack_ns,0.008364
 umve_w256,max_delays_ns,5.909
 umve_w256,period_ns,0.909
-umve_w256,power_mw,79.6449
-umve_w256,setup_slack_ns,0.019824
-umve_w256,synth_cells,36283
-umve_w256,timed_endpoints,46605
-umve_w256,wire_length_um,418866
+umve_w256,power_mw,79.1223
+umve_w256,setup_slack_ns,0.025801
+umve_w256,synth_cells,36457
+umve_w256,timed_endpoints,46600
+umve_w256,wire_length_um,408594
 umve_w256_metal,bench_cu_cycles,513
 umve_w256_metal,bench_search_cycles,275
 umve_w256_metal,cell_area_um2,7606.14
