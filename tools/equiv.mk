@@ -3,9 +3,10 @@
 EQUIV_DIR = $(CHECK_DIR)/equiv
 EQUIV_JOB = tools/equiv.yaml
 # The checker's search for a relation between free registers depends on how its threads meet: on the
-# same inputs it found none in one run of eight at four threads. An answer of 2 (no proof, no
-# difference) is searched again, up to three times; only a proof passes, and a difference fails at once.
-EQUIV_ATTEMPTS = 1 2 3
+# same inputs it found none in one run of eight at four threads, and in two of ten on release 1.8's
+# grade. An answer of 2 (no proof, no difference) is searched again, up to six times; only a proof
+# passes, and a difference fails at once.
+EQUIV_ATTEMPTS = 1 2 3 4 5 6
 comma := ,
 empty :=
 space := $(empty) $(empty)
