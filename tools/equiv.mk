@@ -2,10 +2,12 @@
 
 EQUIV_DIR = $(CHECK_DIR)/equiv
 EQUIV_JOB = tools/equiv.yaml
-# The checker's search for a relation between free registers depends on how its threads meet: on the
-# same inputs it found none in one run of eight at four threads, and in two of ten on release 1.8's
-# grade. An answer of 2 (no proof, no difference) is searched again, up to six times; only a proof
-# passes, and a difference fails at once.
+# The checker's search for a relation between free registers depends on how its threads meet: on
+# release 1.8's grade it found none in two of ten runs alone and in four of six runs side by side. With
+# the synthesis stages as hints it found one in every run. An answer of 2 (no proof, no difference) is
+# searched again, up to six times; only a proof passes, and a difference fails at once. The hints guide
+# the search alone, and nothing in them is taken as proved.
+EQUIV_HINTS = $(FLOW_DIR)/synth/hints
 EQUIV_ATTEMPTS = 1 2 3 4 5 6
 comma := ,
 empty :=
@@ -24,6 +26,8 @@ equiv: $(CHECK_NETLIST)
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -5 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
 	@python3 scripts/netlist_copy.py $(CHECK_NETLIST) $(EQUIV_DIR)/in/$(TOP).v --drop-port scan_out
+	@test -f $(EQUIV_HINTS)/hints.lec || { echo "equiv: FAIL, no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
+	@cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	@sed -e "s|@LIBERTY_FILES@|$(EQUIV_LIBERTY)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	@echo "equiv: proving $(CHECK_NETLIST) against the RTL in $(EQUIV_DIR)"
 	@cd "$$(realpath $(EQUIV_DIR))" && for attempt in $(EQUIV_ATTEMPTS); do \

@@ -58,7 +58,10 @@ if {[llength $ties] != 16} {
 set_dont_touch $ties
 puts "synth: [llength $ties] revision tie cells kept"
 
-synthesize -effort $synth_effort
+# Keep the stages and write them as hints for the equivalence check, whose search for a relation between
+# the RTL's registers and the netlist's often ends without an answer when its threads are slowed
+synthesize -effort $synth_effort -stages [file join $synth_dir stages]
+write_hints [file join $synth_dir hints]
 report_results
 report_results > [file join $synth_dir results.txt]
 report_cell_usage > [file join $synth_dir cells_by_module.txt]
