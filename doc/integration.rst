@@ -9,6 +9,7 @@ Every figure below comes from release 1.4's closing run ``gates-4`` (``runs/gate
 Release 1.5 keeps that layout byte for byte and adds the derivative ``umve_w256`` with four wide plane banks, which the last section but one describes.
 Release 1.6 adds the STALLED bit of ``STATUS`` to both levels as a change in the metal layers alone, which the section on spare cells describes.
 Release 1.7 carries STALLED in the RTL of both levels and lays them out on new base layers, with the ports, pins, outline and macro places of release 1.5, and the section on power gives its figures.
+Release 1.8 mends the APB registers' handling of the two resets (interface description, APB registers and Resets) and lays both levels out anew in the same way, and the section on power gives its figures too.
 Figures that involve the SRAMs are estimates, because the SRAMs have typical timing and power views only.
 
 Outline and pins
@@ -22,7 +23,7 @@ The supply pins ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a p
 
 The table below gives each group of pins with its edge, layers and span, measured along the edge from the die's south-west corner (x for level edges, y for upright ones).
 It was generated from the final layout of ``gates-4`` and holds for every level since release 1.5.
-In release 1.7 the PINS section of both levels' final DEFs is byte for byte that of release 1.6 (``runs/base-2.rst``), so your top keeps the pins of release 1.5 unchanged.
+In release 1.7 the PINS section of both levels' final DEFs is byte for byte that of release 1.6 (``runs/base-2.rst``), and in release 1.8 the table comes out identical from both levels' final DEFs (``runs/reset-1.rst``), so your top keeps the pins of release 1.5 unchanged.
 
 .. include:: pin_table.rst
 
@@ -136,6 +137,7 @@ Shift with ``scan_mode`` and ``scan_en`` high and both clocks at up to 100 MHz, 
 The chains invert, because the scan flops have an inverted output only, so a pattern comes out of a chain of odd length inverted.
 No chain ends on a synchronizer's first stage, and from release 1.7 none ends on a spare flop either.
 Release 1.7 adds STALLED's three flops and two ``pclk`` spare flops to each level, so the chain lengths above are release 1.4's, and its chain 15 ends on a synchronizer's second stage at both levels.
+In release 1.8 every level shifts 11,015 flops, chains 0 to 13 hold 725, chain 14 holds 713 and chain 15 holds 152, and chain 15 ends on STALLED's second stage on the grade and on an ``apb_rdata`` register on the derivative.
 The clock gates open while ``scan_en`` is high.
 
 Spare cells and the metal revision
@@ -180,12 +182,12 @@ The ``pclk`` flops are ``spare_22_8_sdfh``, ``spare_22_9_sdfh``, ``spare_23_8_sd
 The log of ``make views`` counts the spare flops on each clock, 38 on ``clk`` and 4 on ``pclk`` at both levels.
 
 ``REVISION`` at APB offset 0x18 reads 0x0000_0100 in release 1.1 and 0x0000_0101 in the 1.0 GHz block of release 1.2, in the 1.1 GHz grade of releases 1.3 and 1.4 and in both levels of release 1.5.
-The two metal levels of release 1.6 and both levels of release 1.7 read 0x0000_0102.
+The two metal levels of release 1.6 and both levels of releases 1.7 and 1.8 read 0x0000_0102.
 The 1.0 GHz block of release 1.2 is built only from its own commit and does not get the change of release 1.6.
 Tell blocks that read the same value apart by the name of the hand-off, never by ``REVISION``.
-Release 1.6's metal levels lack the CORE_RESET term in STALLED that release 1.7 has, and the interface description, APB registers, gives the one read of ``STATUS`` in which they differ.
+Release 1.6's metal levels lack the CORE_RESET term in STALLED that releases 1.7 and 1.8 have, and releases 1.6 and 1.7 depart from the interface description around the resets, where release 1.8 keeps to it (interface description, APB registers).
 Each bit of the metal revision (bits 7:0) is driven by ``u_apb.u_revision.u_bitN_low`` or ``u_apb.u_revision.u_bitN_high``, and the unconnected tie of each pair stands beside the driving one.
-Release 1.2 moved bit 0 to its high tie, and release 1.6 moved bit 0 back to its low tie and bit 1 to its high tie, which release 1.7 wires in its RTL.
+Release 1.2 moved bit 0 to its high tie, and release 1.6 moved bit 0 back to its low tie and bit 1 to its high tie, which releases 1.7 and 1.8 wire in their RTL.
 A metal fix sets its new revision by moving each changed bit's net from one tie's output to the other's.
 
 Release 1.2 used two spare cells of its own layout for its change in metal.
@@ -199,7 +201,7 @@ The metal levels are built from commit 551d1f9, where each keeps every cell, pla
 The grade's metal level draws 85.83 mW on the workload and the derivative's 79.44 mW, as their parents do, with a worst setup of +24.0 ps and +20.7 ps at SS, a worst hold of +6.4 ps and +6.5 ps at FF and a static drop of 1.34% and 0.72% (run ``stall-1``, ``runs/stall-1.rst``).
 On the derivative's metal level the worst setup is ``res_ready`` into the result queue's entry gate, which lost 3 ps to the load of the first delay inverter.
 
-Release 1.7 carries STALLED in the RTL of both levels and lays them out anew, so all 400 spare cells of each are free again, with four ``pclk`` flops in place of two.
+Release 1.7 carries STALLED in the RTL of both levels and lays them out anew, so all 400 spare cells of each are free again, with four ``pclk`` flops in place of two, and release 1.8 keeps them so.
 
 Power
 -----
@@ -256,11 +258,29 @@ The setup and hold goals stay at release 1.3's +11.3 ps at SS and +3.9 ps at FF,
 Both levels draw within 0.21 mW of release 1.6.
 The derivative's worst setup is 0.91 ps lower and its drop 0.10 points of the supply higher, and the grade is ahead of release 1.6 in every figure but power.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8's figures come from run ``reset-1`` (``runs/reset-1.rst``), whose final DEFs the closing run ``reset-4`` rebuilt from a clean checkout of commit 7faeda1 with SIGNOFF PASS at both levels (``runs/reset-4.rst``).
+Each level stands beside its release 1.7 figure from ``base-2``, and the goals are release 1.7's:
+
+=====================================  ================  ================  ================  ================
+Figure                                 ``umve_1100``     1.7, grade        ``umve_w256``     1.7, derivative
+=====================================  ================  ================  ================  ================
+Power on the sustained workload, TT    86.041 mW         85.844 mW         79.122 mW         79.645 mW
+Worst setup slack at SS                +26.74 ps         +25.07 ps         +25.80 ps         +19.82 ps
+Worst hold slack at FF                 +7.70 ps          +6.81 ps          +8.36 ps          +7.97 ps
+Static drop, share of the supply       0.78%             0.80%             0.71%             0.82%
+=====================================  ================  ================  ================  ================
+
+In ``reset-1`` the grade has 42,906 placed cells, 17.3% of them SLVT, and its stages spread over 71.8 ps, and the derivative has 42,026, 15.4% SLVT, over 59.5 ps.
+The grade's power is 0.159 mW under its goal of 86.2 mW.
+
 The wide-bank derivative
 ------------------------
 
 ``umve_w256`` is a derivative of release 1.4 whose plane memory is four ``fakeram7_256x256`` macros in place of eight ``fakeram_256x128``.
-It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads the same in both (0x0000_0101 in release 1.5, 0x0000_0102 on the metal levels of release 1.6 and in release 1.7), so tell them apart by the name of the hand-off.
+It has the same ports, function and cycle timing, the same outline, pins and supply pins (the pin table above comes out identical from its layout), the same port budgets and scan chains, and ``REVISION`` reads the same in both (0x0000_0101 in release 1.5, 0x0000_0102 on the metal levels of release 1.6 and in releases 1.7 and 1.8), so tell them apart by the name of the hand-off.
 The only change at your top is the memory list: the derivative's hand-off holds four wide plane banks and the source buffer, five macros, where the grade holds nine.
 ``make views`` writes its views into ``build/w256/flow/final/views/`` beside the grade's, with the same file names.
 Every figure below comes from its run ``w256-4`` (``runs/w256-4.rst``), and those that rest on the SRAMs' views are estimates.

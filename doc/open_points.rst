@@ -3,15 +3,16 @@ Open points
 
 Caserta-UMVE meets every target of its specification at each signed-off release, and ``tb/pending`` lists nothing.
 The points below are its known limitations and weak margins, each with the release and, where one is recorded, the run that showed it.
-Release 1.7 lays out both levels anew, so a figure below belongs to the run or release named and may differ on release 1.7's layouts.
-The points that release 1.7 closes by design are listed at the end.
+Releases 1.7 and 1.8 each lay out both levels anew, so a figure below belongs to the run or release named and may differ on release 1.8's layouts.
+The points that releases 1.7 and 1.8 close by design are listed at the end.
 
 Timing
 ------
 
-- On release 1.7, the grade's worst setup, +25.1 ps at SS, runs from ``dec_valid`` to ``u_desc_queue.applied_count[7]``, and its worst hold, +6.8 ps at FF, from ``cu_data[0]`` into a descriptor slot's flags.
-  The derivative's worst setup, +19.8 ps, 0.9 ps under its release 1.6 metal level, runs from ``cu_data[11]`` to ``u_desc_queue.read_pending``, and its worst hold, +8.0 ps, from ``plane_data[231]`` into the gather row (``runs/base-1.rst``).
-- The ECO's power recovery on release 1.7 runs 2 ps under its 25 ps margin and undoes the resizes behind the ends left under 25 ps.
+- On release 1.8, the grade's worst setup, +26.7 ps at SS, runs from ``cu_data[9]`` to ``u_desc_queue.read_pending``, and its worst hold, +7.7 ps at FF, from a descriptor slot into the scan input of ``u_cand_gen.lambda_held[8]``.
+  The derivative's worst setup, +25.8 ps, runs from ``dec_data[25]`` into the history list, and its worst hold, +8.4 ps, from one source array word into the next one's scan input (``runs/reset-1.rst``).
+- The grade's workload power on release 1.8, 86.041 mW, is 0.197 mW over release 1.7's and 0.159 mW under its goal of 86.2 mW (``runs/reset-1.rst``).
+- The ECO's power recovery since release 1.7 runs 2 ps under its 25 ps margin and undoes the resizes behind the ends left under 25 ps.
   The 2 ps rest on release 1.5's derivative, whose final layout had one setup end between 23 and 28 ps, and a layout with many ends just over 23 ps would see more of its recovery undone.
 - On release 1.4's grade, the worst setup slack, +24.1 ps, lies on the crossing bound from the APB's ENABLE register to its synchronizer in the core domain (909 ps, with no clock latency).
   The power recovery gave up setup down to 25 ps on paths outside the lane stages, so many paths now stand near that figure (``gates-4``).
@@ -61,12 +62,19 @@ Verification
 - On release 1.6, no mutant of the default draw lands in STALLED's logic.
   The patched bench's checks were seen to fail on six broken copies of the patched RTL.
 - The sign-off's comparison with the RTL rests 76 of the grade's 34,239 compare points and 106 of the derivative's 34,195, lane registers of ``s3_horizontal``, on 20,000 random cycles rather than a proof.
-  On release 1.6's metal levels the figures are 87 of 34,245 and 103 of 34,201, and on release 1.7 97 of 34,247 and 105 of 34,203 (``runs/base-1.rst``).
-  The project's equivalence check proved all four whole netlists, and the sign-off's equivalence with the synthesized netlist proved every register on the metal levels.
+  On release 1.6's metal levels the figures are 87 of 34,245 and 103 of 34,201, on release 1.7 97 of 34,247 and 105 of 34,203 (``runs/base-1.rst``), and on release 1.8 88 of 34,252 and 67 of 34,203 (``runs/reset-1.rst``).
+  The project's equivalence check proved every whole placed netlist, and the sign-off's equivalence with the synthesized netlist proved every register on the metal levels.
 
-- Release 1.7's unit test of the APB registers catches a core register of STALLED that is not cleared in the core reset only through its own check of ``stalled_seen``, because the CORE_RESET term hides that register at the ports.
-  Its check that CORE_RESET and STALLED are never read together holds in RTL simulation, where no metastability is modelled, and the AND NOT gate is what rules the read out in silicon.
-- Release 1.6's metal levels and release 1.7 both read ``REVISION`` 0x0000_0102, though only release 1.7 has the CORE_RESET term on STATUS bit 2, so firmware tells them apart by the hand-off name (interface description, APB registers).
+- The unit test of the APB registers catches a core register of STALLED that is not cleared in the core reset only through its own check of ``stalled_seen``, because the CORE_RESET term hides that register at the ports.
+  Since release 1.8 the synchronized CORE_RESET and STALLED can both be high after a short core reset, and the AND NOT gate alone keeps them apart in ``STATUS``.
+- The unit test drives the synchronized APB reset, so no test holds a write across ``preset_n`` through the real reset synchronizer.
+  The reset test at the top level runs the grade's RTL only, whose APB registers the derivative shares.
+- On release 1.8 the sign-off's mutants drew ``!target_rst && request_seen`` stuck at 1 in the handshake's take, which the locked testbench misses at both levels, since the snapshot it retakes in reset is cleared before any read.
+  The unit test's stability monitor catches it (broken copy ``take_in_reset``), but the locked testbench cannot be changed, so the sign-off counts 29 of 30.
+- ``array_copy_outside_search`` never fired on release 1.7's RTL, so no test shows its old form failing, and its new form is checked only in that it stays silent.
+- A PLANE_FRAME event in the last few cycles before a short core reset was lost in 18% of the unit test's trials and 21% of the reset test's, which the interface allows for any event in the last 20 ``pclk`` cycles.
+- After a core reset shorter than about four ``pclk`` cycles, CORE_RESET stays set up to seven ``pclk`` cycles from the reset's start, and accesses to the counters take ``apb_slverr`` meanwhile (interface description, APB registers).
+- Release 1.6's metal levels and releases 1.7 and 1.8 all read ``REVISION`` 0x0000_0102, though they differ around the resets, so firmware tells them apart by the hand-off and its release (interface description, APB registers).
 
 Models and sign-off coverage
 ----------------------------
@@ -81,9 +89,22 @@ Models and sign-off coverage
 - On release 1.7 the passing draws of the default seed and seeds 2 to 41 held 233 (grade) and 239 (derivative) of the 363 windows inside the L (``runs/base-2.rst``, ``runs/base-3.rst``, ``runs/base-4.rst``); seeds 22 to 41 were drawn whole only where a cut of their windows showed one that no draw had held.
   No seed held a window that lies wholly over an SRAM, and 6 windows of logic on the grade and 11 on the derivative, along the west edge, just under the notch at the die's east edge and beside the derivative's wide banks, were reached by none of the 41 seeds and are unchecked.
   Seeds 22 to 41 still reached 5 and 11 new windows, so further seeds may reach some of them.
+- On release 1.8 the default draw and seeds 2 to 4 passed at both levels and held 183 (grade) and 181 (derivative) of the 363 windows inside the L.
+  54 and 63 windows of logic, and every window wholly over an SRAM, were reached by none of them and are unchecked, since release 1.7's draws do not count for the new layouts (``runs/reset-4.rst``).
+- Shift mode's timing models may ask up to 12 ps more input setup than the block needs, where the model writer takes a scan flop's worst D setup arc (``runs/reset-1.rst``).
 - The project's outline check covers the top-cell wires of the GDS but not the metal of via cells.
 - The project's equivalence check searches for a relation between free registers, and on the same inputs that search gave no answer in one of eight runs at four threads on the derivative's placed netlist of release 1.7, and in every run at one thread.
   The check searches up to three times and passes only on a proof, so an unlucky run fails rather than passes, and a netlist whose every search ends without an answer fails after about six minutes (``runs/base-3.rst``).
+  On release 1.8's grade two of ten searches alone and four of six side by side gave no answer, and every search of one clean run failed the closing runs ``reset-2`` and ``reset-3``.
+  The check now takes the synthesis stages as hints and searches up to six times, and with the hints every one of 18 runs gave a proof (``runs/reset-3.rst``), but a search can still end without an answer.
+
+Closed in release 1.8
+---------------------
+
+- The first reads of IDLE after an APB reset returned 0, and IDLE's synchronizer now runs without reset.
+- An access whose setup phase ended as an APB reset took effect completed, and a write held across an APB reset took effect afterwards. The port is now gated with the synchronized APB reset, and a write needs the port's own access phase.
+- CORE_RESET could miss a core reset shorter than a ``pclk`` cycle, after which an error event could be lost and a counter could return a count from before the reset. The flag is now held until the APB side has seen it, and the core side of both handshakes waits for the APB side.
+- ``first_candidate_after_three_cycles`` fired after a short core reset at a CU's start, and the assertions that look back more than a cycle now take the sampled reset into account.
 
 Closed in release 1.7
 ---------------------

@@ -3,9 +3,48 @@ Releases
 
 Caserta-UMVE is released as the flat hard block ``umve`` on ASAP7, in one L-shaped outline with one set of pins.
 Releases 1.0 to 1.2 run at 1.0 GHz, and from release 1.3 on the block is a 1.1 GHz speed grade timed at 0.909 ns.
-Release 1.5 adds the derivative ``umve_w256`` with four 256x256 plane banks, release 1.6 adds STALLED to both levels in the metal layers alone, and release 1.7 carries STALLED in the sources.
+Release 1.5 adds the derivative ``umve_w256`` with four 256x256 plane banks, release 1.6 adds STALLED to both levels in the metal layers alone, release 1.7 carries STALLED in the sources, and release 1.8 mends the APB registers' handling of the resets.
 A release is signed off by a whole sign-off run, ``make signoff`` from a clean checkout of its build commit with an empty build folder, and only SIGNOFF PASS from the ``signoff`` command counts.
 The README tells you how to rebuild each release, and the open points of each are in ``doc/open_points.rst``.
+
+Release 1.8
+-----------
+
+Release 1.8 mends four faults of release 1.7 around the two resets, at both levels, and lays both levels out anew from the mended RTL.
+None of them changed a search result.
+
+- The first reads of ``STATUS`` after an APB reset returned IDLE 0, because IDLE's synchronizer was cleared by the APB reset. It now runs without reset.
+- An access whose setup phase ended at the edge at which an APB reset takes effect still completed, since the port's registers cleared one edge later. The port is now gated with the synchronized APB reset, and a write takes effect only in an access phase that the port answers, so a write held across an APB reset no longer takes effect afterwards.
+- An error event just after a core reset shorter than a few ``pclk`` cycles could be lost, because the two sides of the error handshake left the reset at different times. CORE_RESET's flag is now held until the APB side has seen it, so CORE_RESET shows every core reset, and the core side of both handshakes leaves the reset only after the APB side has. A counter read after a short core reset no longer returns a count from before it.
+- The assertion ``first_candidate_after_three_cycles`` fired after a short core reset at a CU's start and stopped the simulation. It and ``array_copy_outside_search`` now require the sampled reset low over the cycles that they look back to.
+
+``REVISION`` still reads 0x0000_0102, since the function described in the interface description is unchanged, and the interface description lists where releases 1.6 and 1.7 depart from it.
+The unit test of the APB registers covers each fault and the stability of the two handshakes' data, ``make apb-unit-broken`` runs it on 14 broken copies, and the reset test at the top level (``make reset-top``) runs in CI.
+The views' comparison lets shift mode's input setup arcs be up to 12 ps tighter than the block, because with ``scan_en`` held high the model writer takes a scan flop's worst D setup arc (``runs/reset-1.rst``).
+No ECO or metal change of release 1.7 is carried, so no such script stays in the tree.
+
+Release 1.8 is built from commit 7faeda1, and its closing run ``reset-4`` (``runs/reset-4.rst``), ``make signoff`` from a clean checkout with an empty build folder, gave SIGNOFF PASS at both levels at 0.909 ns with every goal met and every project check passing.
+Its final DEFs are byte for byte those of the development run ``reset-1`` (``runs/reset-1.rst``), and ``signoff run signoff/LEVEL.toml --release`` passed on both levels' layouts.
+The closing runs ``reset-2`` (commit 0aca3e8) and ``reset-3`` (8664cb8) built the same DEFs and signed the derivative off, but failed at the grade's planted-fault check, because every equivalence search of its clean run ended without an answer, three and then six (``runs/reset-2.rst``, ``runs/reset-3.rst``).
+The search loses its answer when its threads are slowed by runs beside it, and the check now takes the synthesis stages as hints, with which it proved the netlist in every run.
+
+===============================  ==================  ================  ================
+Figure                           Goal                ``umve_1100``     ``umve_w256``
+===============================  ==================  ================  ================
+Workload power at TT             86.2 mW; 79.8 mW    86.041 mW         79.122 mW
+Setup at SS                      at least +11.3 ps   +26.7 ps          +25.8 ps
+Hold at FF                       at least +3.9 ps    +7.7 ps           +8.4 ps
+Static IR drop on VDD            at most 1.43%       0.78%             0.71%
+Starting utilization over the L  54%                 54.0%             53.7%
+SLVT share of cells              at most 32%         17.3% of 42,906   15.4% of 42,026
+Stage arrival spread             at most 136 ps      71.8 ps           59.5 ps
+Bench runs, coverage             12, at least 90%    12, 99.8%, 99.7%  12, 99.8%, 99.7%
+Mutants caught                   26 of 30, 14 of 20  29, 20            29, 20
+DRC, LVS, router markers         none                0, pass, 0        0, pass, 0
+===============================  ==================  ================  ================
+
+The goals are release 1.7's, and each of its figures is in the table below.
+The mutant that the locked testbench misses at both levels is the handshake's take held in reset, which the unit test catches.
 
 Release 1.7
 -----------

@@ -238,7 +238,7 @@ The power recovery after routing sizes down cells outside the lane stages' cones
 Note that the compare stage, whose worst path is the (cost, index) compare from the stored best index, stayed among the earliest stages from its rate add until release 1.3, while the lane stages move with the placement and the repair's settings.
 With a setup margin for every path alone, release 1.1's spare cells moved the lane stages enough to spread the stages over 168.6 ps, and wider margins gave 100.8 to 177.6 ps without order (``runs/stages-2.rst``).
 With the lane stages repaired apart, three trials at 1.0 GHz spread them over 79.0 to 116.2 ps on the flow's own wires, release 1.3's two layouts over 65.4 and 60.7 ps on the sign-off's, and release 1.4's gates-2 and gates-4 over 78.6 and 108.3 ps.
-Release 1.7's grade, with its tree from the SLVT list, spreads its stages over 80.2 ps, from s2 to s11 (``runs/base-2.rst``).
+Release 1.7's grade, with its tree from the SLVT list, spreads its stages over 80.2 ps, from s2 to s11 (``runs/base-2.rst``), and release 1.8's over 71.8 ps, from s2 to s11 (``runs/reset-1.rst``).
 
 Power recovery after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,14 +247,16 @@ The ECO stage sizes down cells on every path with more than 25 ps of setup slack
 The router's repair takes back every resize when a single end misses the margin that it was given, and in ``w256-3`` one end 0.005 ps short of 25 ps cost the whole recovery (``runs/w256-3.rst``).
 The repair is therefore run with a margin 2 ps lower, 23 ps.
 The flow then puts back the old cell of each resize on the worst path of every end left under 25 ps, and on that end's whole fan-in cone where the path alone is not enough.
-In run ``base-1`` (``runs/base-1.rst``) no end stayed under the margin:
+In runs ``base-1`` (release 1.7, ``runs/base-1.rst``) and ``reset-1`` (release 1.8, ``runs/reset-1.rst``) no end stayed under the margin:
 
-=============  =============  ================  ===============  ===============
-Level          Cells resized  Ends under 25 ps  Undone on paths  Undone in cones
-=============  =============  ================  ===============  ===============
-``umve_1100``  2,265          8                 25               none
-``umve_w256``  2,552          14                50               71, of one end
-=============  =============  ================  ===============  ===============
+=======  =============  =============  ================  ===============  ===============
+Release  Level          Cells resized  Ends under 25 ps  Undone on paths  Undone in cones
+=======  =============  =============  ================  ===============  ===============
+1.7      ``umve_1100``  2,265          8                 25               none
+1.7      ``umve_w256``  2,552          14                50               71, of one end
+1.8      ``umve_1100``  2,211          11                35               none
+1.8      ``umve_w256``  2,250          16                31               none
+=======  =============  =============  ================  ===============  ===============
 
 Setup repair in the ECO aims at its limit plus its margin, 14.3 + 5 = 19.3 ps, and hold repair keeps setup at that same aim.
 In run ``base-1``, hold repair with no setup margin sized a buffer on the fan-out of ``cu_data[11]``, which drives other loads as well, into a delay cell.
@@ -525,7 +527,7 @@ The gates and tie cells are kept through every repair, with their inputs tied lo
 The spare flops are left free for the clock-tree builder, and take the scan enable and a place in the scan chains like every other flop, so they shift and are tested before they are used.
 They hang on the ungated branches of their clock's tree.
 No spare flop ends a scan chain, because a later change may make any of them a synchronizer's first stage, which may feed only the next stage and not ``scan_out``.
-No synchronizer's first stage ends a chain either, and chain 15, on ``pclk``, ends on a second stage at both levels.
+No synchronizer's first stage ends a chain either, and in release 1.8 chain 15, on ``pclk``, ends on STALLED's second stage on the grade and on an ``apb_rdata`` register on the derivative.
 ``make views`` lists every spare cell with its place and clock in ``spares.txt``, and its log counts the spare flops on each clock.
 
 Release 1.2 is the first such fix: ``INVALID_COUNT`` stops counting the candidates of a misframed CU, as the interface description specifies for metal revision 1.

@@ -56,6 +56,11 @@ base-1      GDS, whole sign-off, w256    +19.8     0          +8.0       0      
 base-2      clean build, both levels     +19.8     0          +6.8       0         0               42,859        7,624               ``base-2.rst``
 base-3      clean build, both levels     +19.8     0          +6.8       0         0               42,859        7,624               ``base-3.rst``
 base-4      clean build, both levels     +19.8     0          +6.8       0         0               42,859        7,624               ``base-4.rst``
+reset-1     GDS, whole sign-off, grade   +26.7     0          +7.7       0         0               42,906        7,628               ``reset-1.rst``
+reset-1     GDS, whole sign-off, w256    +25.8     0          +8.4       0         0               42,026        7,538               ``reset-1.rst``
+reset-2     clean build, FAIL at grade   +25.8     0          +7.7       0         0               42,906        7,628               ``reset-2.rst``
+reset-3     clean build, FAIL at grade   +25.8     0          +7.7       0         0               42,906        7,628               ``reset-3.rst``
+reset-4     clean build, both levels     +25.8     0          +7.7       0         0               42,906        7,628               ``reset-4.rst``
 ==========  ===========================  ========  =========  =========  ========  ==============  ============  ==================  ==========================
 
 Router markers count those between nets or cells; from route-2 on, the router also marked the notch-edge pins' ends against the die outline (616), which the sign-off does not count (``notch-1.rst``).
@@ -68,3 +73,4 @@ power-1 rebuilt release 1.3 to measure its power by unit. From gates-1 on the ru
 From w256-1 on the rows are of the derivative ``umve_w256`` with four 256x256 plane banks; w256-5 also rebuilt the grade, whose figures are gates-4's. w256-2 gives the flow's own figures, and w256-1 those of a sign-off of the power, drop, slack, clock and electrical checks alone.
 stall-1 is release 1.6's change in metal alone on the final databases of gates-4 and w256-4, with the whole sign-offs of ``signoff/umve_1100_metal.toml`` and ``signoff/umve_w256_metal.toml``; only the touched nets were routed, so no overflow is given. stall-2 rebuilt all four configurations, and its row gives the worst setup and hold over them and the grade's cells; each configuration's figures are those of gates-4, w256-4 and stall-1.
 base-1 lays out both levels of release 1.7 anew from the sources with STALLED in the RTL, with the whole sign-offs of ``signoff/umve_1100.toml`` and ``signoff/umve_w256.toml``. base-2 rebuilt both levels from a clean checkout of 1c508fb, byte for byte base-1's, and its row gives the worst setup and hold over them and the grade's cells. base-3 (commit 471e569) and base-4 (commit a64c565) did the same on a replaced machine, byte for byte base-1's again.
+reset-1 lays out both levels of release 1.8 anew from the RTL with the resets mended, with the whole sign-offs of ``signoff/umve_1100.toml`` and ``signoff/umve_w256.toml`` run with ``--record``. reset-2 rebuilt both levels from a clean checkout of 0aca3e8, byte for byte reset-1's, and failed at the grade's planted-fault check when the equivalence search gave no answer three times. reset-3 did the same at 8664cb8 with six searches, and failed the same way. reset-4 rebuilt both levels from a clean checkout of 7faeda1, whose equivalence check takes the synthesis stages as hints. The rows of the clean builds give the worst setup and hold over the levels and the grade's cells.
