@@ -1,6 +1,14 @@
 Release 1.8, closing run
 ========================
 
+.. image:: reset-1-grade-units.png
+   :width: 360
+   :alt: The grade's final layout of release 1.8, the same file in reset-1 and reset-4
+
+.. image:: reset-1-w256-units.png
+   :width: 360
+   :alt: The derivative's final layout of release 1.8, the same file in reset-1 and reset-4
+
 ``reset-4`` ran ``make signoff THREADS=8`` in a fresh clone of commit 7faeda1 with an empty build folder, 48 minutes for both levels.
 Against ``reset-3`` it carries only the equivalence check's hints from the synthesis stages; the synthesized netlists and both final DEFs are byte for byte those of ``reset-1`` to ``reset-3`` (sha256 87f5fdcf... and 5b577987...).
 
