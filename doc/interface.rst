@@ -253,7 +253,7 @@ Software that reads ``INVALID_COUNT`` should read ``REVISION`` first to know whi
 
 The counters are 32 bits and wrap.
 They are copied from the core domain under a handshake, and a read returns a value that is no older than 20 ``pclk`` cycles.
-IDLE and CORE_RESET pass through two-flop synchronizers and lag the core by up to three ``pclk`` cycles.
+IDLE passes through a two-flop synchronizer and lags the core by up to three ``pclk`` cycles.
 CORE_RESET shows every core reset, also one shorter than a ``pclk`` cycle, because the core domain holds its flag until the APB domain has seen it.
 It is therefore set within three ``pclk`` cycles of the start of a core reset, and clears within three ``pclk`` cycles of its end or within seven of its start, whichever is later.
 An access to a core-domain register while CORE_RESET is set completes with ``apb_slverr`` high, reads zero and has no effect.

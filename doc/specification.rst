@@ -307,7 +307,7 @@ Resets across the domains
 
 The core reset reaches the APB domain as a flag, ``u_apb.core_reset_flag``, which the core reset sets and which stays set until its synchronized copy ``core_reset_seen`` has come back into the core domain through a second synchronizer, ``u_apb.u_core_reset_echo_sync``.
 A core reset of one ``clk`` cycle therefore still reaches the APB side, and ``core_reset_seen`` resets the APB side of both handshakes and clears the counter copy for every core reset.
-CORE_RESET is set within three ``pclk`` cycles of the start of a core reset, and the flag's round trip of two synchronizers keeps it set until at most seven ``pclk`` cycles after the start, or three after the end of a longer reset.
+Caserta-UMVE interface, APB registers, gives the times at which CORE_RESET is set and cleared, and after a short core reset the clearing time is that of this round trip.
 
 The core side of both handshakes is reset by ``crossing_rst``, the OR of ``rst``, the flag and its returned copy, so it leaves reset only after the APB side has.
 Both synchronizers of a handshake run without reset, and by then the APB side's request and acknowledge are low and have passed them, so no acknowledge of a request that the reset withdrew can meet a new request.
@@ -321,8 +321,6 @@ The synchronizer of IDLE runs without reset, as those of CORE_RESET and STALLED 
 
 A design assertion that looks back more than one cycle also requires the sampled reset low in every cycle that it looks back over, because ``disable iff`` reads only the present reset, and a reset in those cycles clears what the check looks back to.
 ``first_candidate_after_three_cycles`` and ``array_copy_outside_search`` are written this way.
-The first fired at the end of a core reset of 1 to 4.5 cycles at a CU's start on release 1.7's RTL, and the reset test covers it.
-The second never fired there, because the reset also clears the array copy and a new one needs a whole source load, so no test shows its old form failing.
 
 STALLED
 ~~~~~~~
@@ -388,7 +386,6 @@ Copy                           Fault
 ``take_in_reset``              the handshake's target takes its data while held in reset
 =============================  ==================================================================================
 
-Each of the last six is a fault of release 1.7 or one that a sign-off mutant showed the locked testbench misses, and the unit test fails on release 1.7's APB registers as well.
 Gaps remain.
 A core register of STALLED that is not cleared in the reset is hidden at the ports by the CORE_RESET term, so only the unit test's own check of ``stalled_seen`` catches it.
 The synchronized CORE_RESET and STALLED can both be high after a short core reset, and only the read gate keeps them apart in ``STATUS``.
